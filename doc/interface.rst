@@ -99,6 +99,11 @@ The block relies on the following, and its behaviour is undefined otherwise.
   accept.
 - At most one accept, one command, one read completion and one write
   completion are presented in a cycle.
+- No command for a tag is presented in or after the cycle of its
+  completion.
+- In every 32 cycles there is at least one cycle without a read completion
+  and one without a write completion. The data bus already ensures this,
+  since one burst occupies it for two cycles.
 - A queue entry reports cause code 0 from its reservation until the request
   is enqueued. The scheduler enqueues a request no earlier than the cycle
   after its sample flag.
@@ -192,8 +197,10 @@ records.
 
 A flush command frees every busy slot without a FINAL. It empties their
 queues, including a waiting FINAL, and counts every record removed as lost.
-An accept presented in the cycles around a flush is either sampled and
-traced, or not sampled. The sample flag tells which.
+A request sampled before ``cfg_req`` of the flush write rises is flushed,
+unless it has already ended. One sampled after ``cfg_ack`` is traced
+normally, and one sampled in between is either flushed or traced. A slot
+freed by a flush sets the loss flag of the next record that it writes.
 
 Sampling disable
 ~~~~~~~~~~~~~~~~
@@ -270,7 +277,8 @@ changes nothing. A read of the ring and a grant in the same cycle both take
 effect.
 
 The ring interrupt is high while any ring whose bit is set in ``IRQ_EN`` has
-a fill of at least ``RING_WMARK``.
+a fill of at least ``RING_WMARK``. It follows a change of a fill,
+``RING_WMARK`` or ``IRQ_EN`` within 4 cycles.
 
 Cause counters
 --------------
@@ -292,7 +300,9 @@ wrap at 2^48.
   counter.
 
 The cycle counter is a 48-bit count of cycles since the end of the
-``mc_clk`` reset. Each ring write counter is a 32-bit count of records
+``mc_clk`` reset. A snapshot takes it at a fixed offset from the cause
+counters, so the difference between the cycle counts of two snapshots is
+the number of cycles counted in between (while ``CNT_EN`` stays set). Each ring write counter is a 32-bit count of records
 granted to its ring since the end of the reset. Both wrap.
 
 Histograms
@@ -308,10 +318,13 @@ adds 1 to the bin of its latency ``L``:
 Completions of one direction in consecutive cycles, to one bin or to
 different bins, are all counted. The reset and the ``HIST_CLEAR_RD`` or
 ``HIST_CLEAR_WR`` command set every bin of that histogram to 0 in one cycle,
-including the updates still in flight. A completion in the cycles around a
-clear is counted either before the clear or after it, never both and never
-lost. A software read of a bin returns every update made before it. Whether
-a completion in the same cycles is included is free.
+including the updates still in flight. A completion presented from 12
+cycles before ``cfg_req`` of the clear write rises until its ``cfg_ack`` is
+counted either before the clear or after it, never both and never lost.
+A software read of a bin takes the histogram's read port in a cycle
+without a completion of its direction, and includes every completion presented at least 12
+cycles before ``cfg_req`` of the read rises, and none presented after its
+``cfg_ack``. For completions in between it is free.
 
 Register port
 -------------
@@ -327,9 +340,11 @@ The port is a request and acknowledge pair of levels on ``cfg_clk``.
    ``cfg_ack`` for one ``cfg_clk`` cycle. ``cfg_rdata`` and ``cfg_err`` are
    valid in that cycle. ``cfg_rdata`` is 0 for a write and for an error.
 3. The master lowers ``cfg_req`` in the cycle after ``cfg_ack``, and keeps it
-   low for at least one cycle before the next transfer.
+   low for at least one cycle before the next transfer. It also keeps
+   ``cfg_req`` low while ``cfg_rst_n`` is low.
 
-Without resets, a transfer is acknowledged within 16 ``cfg_clk`` cycles. The
+Without resets, ``cfg_ack`` comes at most 16 ``cfg_clk`` edges after the
+first edge that samples ``cfg_req`` high. The
 block answers with ``cfg_err`` for an address that is not mapped, a write to
 a read-only register and a ring read of an empty ring. Such an access has no
 effect.
@@ -339,9 +354,10 @@ Wide values
 
 Values of more than 32 bits are read low word first. A read of a ``_LO``
 address returns bits 31 to 0 and captures the whole value in the hold
-register in the same cycle. A read of a ``_HI`` address returns bits 63 to
-32 of the hold register, whatever its source. So a value is never torn by an
-update between the two reads.
+register in the same cycle. A 48-bit value is captured with bits 63 to 48
+at 0. A read of a ``_HI`` address returns bits 63 to 32 of the hold
+register, whatever its source. So a value is never torn by an update between
+the two reads.
 
 Filter settings
 ~~~~~~~~~~~~~~~
@@ -382,7 +398,7 @@ Address Name               Type Fields
 0x015   FILT_SRC           RW   [5:0] SRC_MATCH, [13:8] SRC_MASK
 0x016   FILT_INTERVAL      RW   [15:0] INTV_BASE, [31:16] INTV_MASK
 0x017   FILT_SEED          RW   LFSR_SEED
-0x020+s SLOT_LOSS[s]       RO   records lost by slot s, saturating; 0 for s >= NUM_SLOTS
+0x020+s SLOT_LOSS[s]       RO   records lost by slot s (s from 0 to 15), saturating; 0 for s >= NUM_SLOTS
 0x040+4r RING_FILL[r]      RO   [9:0] fill of ring r
 0x041+4r RING_DATA_LO[r]   RO   oldest record [31:0], removes it
 0x042+4r RING_DATA_HI[r]   RO   hold register [63:32]
@@ -398,10 +414,10 @@ Address Name               Type Fields
 ======= ================== ==== ===================================================
 
 ``RING_DATA_HI``, ``CNT_SNAP_HI``, ``CYCLE_SNAP_HI``, ``HIST_RD_HI`` and
-``HIST_WR_HI`` all return the upper bits of the one hold register. For a
-48-bit value bits 31 to 16 of the high word read as 0.
+``HIST_WR_HI`` all return the upper bits of the one hold register.
 
-Commands take effect in one ``mc_clk`` cycle. ``STAT_CLEAR`` clears
+Commands take effect in one ``mc_clk`` cycle. ``SNAPSHOT`` and
+``SNAPSHOT_CLEAR`` set together act as ``SNAPSHOT_CLEAR``. ``STAT_CLEAR`` clears
 ``NOSLOT_COUNT``, ``SAMPLED_COUNT`` and every ``SLOT_LOSS``.
 ``RING_DISCARD`` bit ``r`` drops every unread record of ring ``r``. Records
 granted in the same cycle are dropped or kept, which is free. Several
@@ -416,7 +432,8 @@ its domain.
 - Counting the first rising edge after the pin falls as edge 1, the reset
   takes hold at edge 3. Counting the first rising edge after the pin rises
   as edge 1, the domain leaves reset at edge 5, which is the first edge that
-  takes inputs.
+  takes inputs. Where the pin rises within the setup or hold window of
+  edge 1, this may be edge 6.
 - ``mc_rst_n`` must stay low for at least 16 ``mc_clk`` cycles and
   ``cfg_rst_n`` for at least 4 ``cfg_clk`` cycles. Both clocks must run
   while a reset is asserted.
@@ -445,7 +462,9 @@ So every transfer ends, with data or with ``cfg_err``.
 
 While the ``cfg_clk`` domain is in reset, ``cfg_ack`` and ``cfg_err`` are low
 and requests are not taken. A request that the ``mc_clk`` side is executing
-completes there, with its effect, and its answer is dropped. After the
+completes there, with its effect, and its answer is dropped. A request that
+``cfg_rst_n`` cuts before the ``mc_clk`` side has taken it either takes
+effect or not, and no other register changes. After the
 release the port takes no new request until the handshake of the dropped
 transfer has returned to idle, which is within 16 ``cfg_clk`` cycles. The
 ``mc_clk`` domain is not otherwise affected.

@@ -1,0 +1,235 @@
+==============================
+Eschwegeite-TRC design review
+==============================
+
+The plan was reviewed before any design work by reviewers who had no part in
+it and were given only the statement of work and the plan. They worked
+concrete cases through it and reported only faults that they could show. The
+fourteen findings DR-1 to DR-14 came from that round. A second reading of the
+fixed plan added six cases, R2-1 to R2-6. The design specification and the
+interface specification carry every fix.
+
+Each row gives the failing case, its severity, the fix (or why there is none)
+and the test or run that covers it. An entry marked *planned* does not exist
+yet. Its description says what it must show, and its name is entered once the
+testbench or the run is in place.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 30 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - DR-1
+     - A slot on a full ring completes its request, is freed with records
+       still queued and is allocated at once to a request on another ring.
+       That ring receives the old request's STEP and FINAL, and the new
+       ACCEPT is dropped with a loss flag that is not its own.
+     - serious
+     - A slot is free only when its request has ended and its queue is empty,
+       and it keeps its ring until then. A flush empties the queues and counts
+       the records as lost.
+     - *Planned test.* Fill a ring, complete a request on it and pick in the
+       next cycle. Every request's records arrive on one ring.
+   * - DR-2
+     - With 511 records in a ring and two slots waiting, the arbiter grants
+       one into staging and, still seeing 511, grants the second, which
+       overwrites the oldest unread entry without a loss.
+     - serious
+     - The write pointer advances at the grant, so the full test counts the
+       staged record. The staging register carries its ring address.
+     - *Planned test.* Fill to 511 with two slots waiting. No entry is
+       overwritten and the ring holds exactly 512.
+   * - DR-3
+     - The ``mc_clk`` side acknowledges a read, then ``mc_rst_n`` clears the
+       read data hold before the ``cfg_clk`` side has taken the data. The read
+       ends with 0 and no error.
+     - serious
+     - ``mc_rst_n`` alone clears neither the acknowledge nor the read data
+       hold, so an acknowledged transfer returns its data. A transfer that
+       arrives during the reset gets ``cfg_err`` (completed by R2-2).
+     - *Planned test.* ``mc_rst_n`` asserted in each ``mc_clk`` cycle of a
+       read and of a write.
+   * - DR-4
+     - From a random start state a clock gate is closed, so the synchronous
+       reset never reaches its flops. A stale sampling enable or ring pointer
+       survives the reset, and the first accept can be flagged or
+       ``irq_ring`` raised.
+     - serious
+     - Every ``trc_icg`` ORs its domain's reset into its enable.
+     - *Planned test.* Reset of the gate-level netlist from random states and
+       from all ones. *Planned run.* The four-state reset simulation, with no
+       control output unknown.
+   * - DR-5
+     - A walker that clears the histogram bins after reset is still running
+       when software reads a bin, which returns a count from before the
+       reset. A completion that reads a bin just before the walker zeroes it
+       writes back the old count plus one.
+     - serious
+     - Each histogram has a 128-bit valid vector, zeroed in one cycle together
+       with the counts in flight. An invalid bin reads as 0.
+     - *Planned test.* Read every bin in the first cycles after a reset, and
+       send a completion to one bin in each cycle around a clear.
+   * - DR-6
+     - With a separately built clock trunk the tree builder leaves gated
+       branches unbalanced. The sign-off manual's ASAP7 notes give 84 ps of
+       skew with 72 gates against 25 ps with the builder alone, so 60 to
+       85 ps is expected against the 30 ps target.
+     - serious
+     - No separate trunk. The builder balances the whole tree, with clock
+       wires estimated on M5, BUFx12-class buffers, gates at the centres of
+       their groups and the SRAM clock pins hung on the tree after the build.
+     - *Planned run.* The project's clock measurement on the routed design,
+       skew per gated branch and insertion at every corner.
+   * - DR-7
+     - Four banks stacked with a histogram macro and their halos need
+       217.6 um. That leaves 1.3 um in a core 218.9 um tall at 50,000 cells,
+       and does not fit the 211 um core at 8 slots.
+     - serious
+     - The two banks of a ring abut, so a column is 174 um tall, and the
+       histograms move below the north edge, west of the columns. The core
+       must be at least 180 um tall.
+     - *Planned run.* The floorplan check on the placed design (macro
+       legality, halos, orientation) at the chosen ``NUM_SLOTS``.
+   * - DR-8
+     - The request's fields alone (40 + 8 + 2 + 6 + 5 = 61 bits) with the
+       kind, slot number and loss flag exceed 64 bits before any timestamp.
+     - moderate
+     - Two ACCEPT records, written through the queue's two write ports at
+       allocation. Cause tracking starts in the next cycle.
+     - *Planned test.* Requests with all-ones fields decode back exactly from
+       the ring.
+   * - DR-9
+     - A completion reads bin 7 at the edge at which the previous update of
+       bin 7 is written, gets the old count, and the earlier update is lost.
+       The kit's single-port model of the register file cannot show it.
+     - moderate
+     - H1 forwards from H2 and from an H3 register that holds the write of
+       the read's own edge, the younger first. Our macro model has the
+       Liberty's pins and returns old data at the write's edge.
+     - *Planned test.* Completions to one bin at gaps of 1, 2 and 3 cycles,
+       and back to back for 20 cycles.
+   * - DR-10
+     - Software reads the low word of a bin holding 0xFFFF_FFFF, an update
+       carries it to 0x1_0000_0000, and the high word then reads 1, so the
+       value seen is 0x1_FFFF_FFFF.
+     - moderate
+     - The low-word access captures all 64 bits into a hold register and the
+       high word returns the held half, for bins, ring records and counter
+       snapshots.
+     - *Planned test.* A low-word read, an update, then the high-word read,
+       for each kind of wide value.
+   * - DR-11
+     - A 40-bit match value changed one 32-bit word at a time leaves the
+       filter comparing with a mixed value for many cycles, in which matching
+       requests can take every slot.
+     - moderate
+     - Shadow registers, moved into the filter in one cycle by a write of the
+       filter control register.
+     - *Planned test.* A filter change under traffic. Every accept is judged
+       by the old or the new setting, never a mixture.
+   * - DR-12
+     - A third of the 121.8 um core is 40.6 um, less than the 45.4 um of the
+       columns and their channel. With no M7 in the band its 27 mA per rail
+       arrives over stock M6 straps and drops about 17 mV of the 21 mV limit.
+     - moderate
+     - The band is exactly a third of the core width, from the east core
+       edge. The M6 straps inside it are at least twice the stock density.
+     - *Planned run.* The sign-off static drop with the M9 pins as the only
+       sources, and the band width in the floorplan check.
+   * - DR-13
+     - At SS clock-to-QN is 76 ps and gates take 33 to 52 ps, so the 795 ps
+       left holds about 20 gates, not the 25 assumed. The grant-and-pop loop
+       crosses the slot array twice, and ECO 1 adds a mux level to it.
+     - moderate
+     - Budget 20 gates plus about 0.6 ps per um of buffered wire, and keep
+       80 ps in reserve on the grant-and-pop loop.
+     - *Planned run.* Placed timing at SS with scan flops, clock gates, OCV
+       and uncertainty, with the reserve shown on the loop's worst path.
+   * - DR-14
+     - Chains 0 to 7 hold about 975 flops each and chain 8 about 200, so a
+       5% balance rule over all nine chains fails by construction.
+     - moderate
+     - Chains 0 to 7 are balanced within 5%. The length of chain 8 is stated
+       in the integration notes.
+     - *Planned run.* The scan check on the stitched design and the scan
+       shift simulation through every chain.
+   * - R2-1
+     - A request completes while its slot's queue is full, and its FINAL is
+       dropped. The slot never ends, and when the scheduler reuses the tag
+       the slot follows the new request and writes a latency that spans
+       both. Twelve such drops stop sampling.
+     - serious
+     - At completion the slot stops tag and cause matching, freezes the
+       latency and updates the histogram once. FINAL waits in the slot until
+       the queue has room and is never dropped there. The slot then frees by
+       the usual rule.
+     - *Planned test.* A completion with a full slot queue on a full ring,
+       then the tag reused by an unsampled request. FINAL arrives once, the
+       histogram counts once, and the slot frees.
+   * - R2-2
+     - A read taken but not yet acknowledged when ``mc_rst_n`` asserts, or a
+       request first seen high in the cycle after the reset ends, is neither
+       acknowledged nor refused. The request stays high and the port hangs
+       until ``cfg_rst_n``.
+     - serious
+     - During the reset, and after it until the request has been seen low,
+       an unacknowledged request is answered with ``cfg_err`` and has no
+       effect. A transfer being executed when the reset takes hold also gets
+       ``cfg_err``, since the reset undoes what it did.
+     - *Planned test.* ``mc_rst_n`` asserted and released in each
+       ``mc_clk`` cycle of a read and of a write. Every transfer ends.
+   * - R2-3
+     - A slot follows its entry's cause from the cycle after allocation,
+       while the entry holds the request only from enqueue, and the scheduler
+       refills the entry after the column command. In both windows the slot
+       records causes of no concern to its request.
+     - moderate
+     - The scheduler reports code 0 for a reserved entry until enqueue, which
+       is an integration requirement. Cause tracking stops at the request's
+       column command (``RD``, ``WR``, ``RDA`` or ``WRA``), and the run then in
+       progress goes into FINAL.
+     - *Planned test.* The entry is refilled after the column command and its
+       cause keeps changing. No CAUSE record follows the column command, and
+       FINAL carries the last run.
+   * - R2-4
+     - ``cfg_rst_n`` asserted just after a write is launched clears its
+       address and data while the request is still crossing. The ``mc_clk``
+       side, which was not reset, can then write a wrong value or a wrong
+       register.
+     - serious
+     - ``cfg_rst_n`` clears only the request and control state, not the held
+       address, write data and write flag. The port takes no new request
+       until the old handshake is idle again.
+     - *Planned test.* ``cfg_rst_n`` asserted in each ``cfg_clk`` cycle of a
+       write. The addressed register takes the written value or keeps its
+       old one, and no other register changes.
+   * - R2-5
+     - The reset synchronizer's asynchronous assertion drove D inputs and
+       clock-gate enables directly. A reset falling just before an edge
+       reaches some flops at that edge and not others, and a gate latch can
+       close on a changing enable. The unreset acknowledge can then answer a
+       read with zero data and no error. Static timing does not see the path
+       and RTL simulation shows a clean reset.
+     - serious
+     - Two plain flops follow each synchronizer, and only their output drives
+       synchronous resets and gate enables. The reset takes hold at the third
+       rising edge after the pin falls and ends at the fifth after it rises.
+       The minimum lengths are unchanged.
+     - *Planned run.* Setup and hold of the reset paths from the plain flops
+       in the sign-off timing run. *Planned test.* A reset asserted in each
+       cycle of a register read, and the edges at which the reset takes hold
+       and ends.
+   * - R2-6
+     - The case held that ``irq_ring`` cannot meet its 550 ps output delay
+       once 300 ps of clock insertion is added, and that the 0 ps minimum
+       input delay needs long hold-buffer chains on about 290 inputs.
+     - none, the case does not hold
+     - Every port budget counts from the mean clock arrival at the registers
+       (``at_mean_arrival`` in the SDC), so the insertion delay cancels out of
+       port paths. Hold on the inputs is repaired by the flow.
+     - *Planned run.* Port paths at SS after the clock tree is built, and
+       input hold at FF, in the sign-off timing run.

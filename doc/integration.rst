@@ -1,0 +1,227 @@
+=================================
+Eschwegeite-TRC integration notes
+=================================
+
+The block
+=========
+
+Eschwegeite-TRC is the sampled request tracer of one DDR5 channel controller.
+The processor has twelve DDR5-8000 channels and one tracer beside each channel
+controller. The tracer listens to the scheduler's event bus, answers with a
+sample flag, and is configured and read out by software through its register
+port. It raises one interrupt.
+
+It is delivered as one hard block, ``trc`` (top module ``trc_top``), in ASAP7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - item
+     - value
+   * - outline
+     - a rectangle at 1.8:1 with west and east as the long edges, about
+       122 um by 219 um of core (an estimate, fixed at RTL freeze)
+   * - macros inside
+     - eight fakeram_256x64 and two fakeregfile_128x64
+   * - signal layers
+     - M1 to M7, with a band of M7 left to the chip (see Abstract)
+   * - supply layers
+     - M8 and M9, pins on M9
+   * - modes
+     - ``func`` and ``shift``
+
+Ports, registers, records and every behaviour at the pins are given in the
+interface specification. Structure, floorplan and budgets are in the design
+specification.
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 40 30
+
+   * - clock
+     - frequency
+     - source
+     - pin
+   * - ``mc_clk``
+     - 1.0 GHz
+     - the channel controller's clock, a quarter of the DRAM clock
+     - centre of the west edge
+   * - ``cfg_clk``
+     - 250 MHz
+     - the clock of the register master that drives the ``cfg_`` port
+     - north edge, beside the ``cfg_`` pins
+
+The two clocks are asynchronous, and the block needs no phase relation
+between them. In shift mode both run at 100 MHz.
+
+The block's own ``mc_clk`` tree targets 300 ps of insertion delay at TT. Every
+port budget counts from the mean clock arrival at the block's port registers,
+so the chip's tree must count this insertion as part of the latency behind
+the block's ``mc_clk`` pin. The Liberty views will give the figure once the
+block's tree is built.
+
+Resets
+======
+
+``mc_rst_n`` resets the ``mc_clk`` domain and ``cfg_rst_n`` the ``cfg_clk``
+domain. Both are active low, asserted asynchronously and released through
+synchronizers inside the block, so the chip may drive them from any clock or
+from none.
+
+- Both clocks must run while a reset is low.
+- Each reset must stay low for at least the minimum length given in the
+  interface specification, Resets. Both minimums come to 16 ns, so one pulse
+  of at least 16 ns on both pins resets the whole block.
+- The resets need no sequencing. At power-up both can be asserted together and
+  released in either order. Either can also be applied alone at any time,
+  with traffic running, and the outcome of a register transfer caught by it is
+  given in the interface specification.
+- ``mc_rst_n`` clears the filter settings and every register of the
+  ``mc_clk`` domain, so software must program the block again after it.
+  ``cfg_rst_n`` alone leaves tracing undisturbed.
+- In scan, ``scan_mode`` high holds both domains out of reset.
+
+Scheduler obligations
+=====================
+
+The interface specification lists what the block relies on from the
+scheduler (section Scheduler obligations). For the scheduler's designers they
+come down to these rules.
+
+- A tag is not reused until the request that holds it has completed. Tags are
+  unique among requests in flight.
+- Every accept is presented with the queue entry that the request will occupy
+  (``sch_acc_entry``).
+- The scheduler marks a request with the sample flag before it enqueues it.
+  The flag comes three cycles after the accept, and the request is enqueued no
+  earlier than the cycle after the flag. No command or completion for a tag
+  therefore comes earlier than 4 cycles after its accept.
+- A queue entry that is reserved for an accepted request reports cause code 0
+  (no wait) until the request is enqueued. The block cannot tell a reserved
+  entry from a waiting one, so a cause reported there would be traced and
+  counted.
+- The event bus is valid in every cycle. The block never stalls it, and takes
+  at most one accept, one command, one read completion and one write
+  completion per cycle.
+
+The tracer stops following a request's queue entry at the request's first
+column command, so the scheduler is free to reuse the entry from then on.
+
+Abstract
+========
+
+The LEF abstract gives the outline, the signal pins by edge, the supply pins
+and the obstructions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - pins
+     - edge
+   * - ``sch_``, ``mc_clk``, ``mc_rst_n``
+     - west, with the cause vector centred
+   * - ``ts_``, ``cfg_``, ``cfg_clk``, ``cfg_rst_n``
+     - north
+   * - ``irq_ring``
+     - east
+   * - ``scan_``
+     - south
+
+A third of the M7 tracks over the block is reserved for the controller-to-PHY
+bus. It is one vertical band, a third of the core width wide, along the east
+core edge. The block puts no metal of its own on M7 inside the band, and the
+abstract shows the band so that the chip team can route the bus there. M7
+outside the band and all of M1 to M6 are obstruction. M8 and M9 carry the
+block's power straps.
+
+The supply pins ``VDD`` and ``VSS`` are on M9. The block's static IR-drop
+budget, 3% of the supply per rail, is measured from these pins down, with the
+pins as the only sources. The chip's own grid down to the M9 pins adds its
+drop on top and must be budgeted by the chip team.
+
+Scan
+====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - port
+     - use
+   * - ``scan_en``
+     - 1 selects the shift path of every scan flop and opens every clock gate
+   * - ``scan_mode``
+     - 1 holds both reset domains out of reset
+   * - ``scan_in[8:0]``
+     - chain inputs
+   * - ``scan_out[8:0]``
+     - chain outputs
+
+``scan_en`` and ``scan_mode`` must both be 0 in functional operation. In
+shift mode both are 1 and both clocks run at 100 MHz. A capture cycle uses the
+functional paths with ``scan_en`` low.
+
+Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. The chains never cross
+between the clocks, so no lockup latch is needed. The reset and data
+synchronizer flops are left out of the chains.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 64
+
+   * - chains
+     - clock
+     - length (planned)
+   * - 0 to 7
+     - ``mc_clk``
+     - about 1,000 flops each, balanced within 5%
+   * - 8
+     - ``cfg_clk``
+     - about 200 flops
+
+The lengths above are the plan's. The stitched lengths will be listed here
+once the chains are stitched on the placed design.
+
+Hand-off views
+==============
+
+Both revisions are delivered, the base for the first stepping and the ECO
+revision for the next. Each will come with the views below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - view
+     - contents
+   * - GDS
+     - the routed layout
+   * - LEF
+     - the abstract described above
+   * - Liberty
+     - timing models at SS, TT and FF, each written in a session of its own
+   * - netlist
+     - the final gate-level Verilog netlist
+   * - SPEF
+     - extracted parasitics of the routed block
+   * - SDC
+     - constraints for ``func`` and ``shift``
+
+The committed constraints are ``constraints/func.sdc`` and
+``constraints/shift.sdc``. The Makefile does not yet build the other views,
+and their place in the build tree will be given here when it does. The SRAM
+macros have typical views only, so every timing figure of a path through a
+macro at SS or FF is an estimate.
+
+Status
+======
+
+Layout is in progress, so this note gives no timing, area, power or IR-drop
+figure for the block yet. None of the views above except the constraints has
+been built, and the block has not been through sign-off. The ECO revision has
+not been started.
