@@ -180,7 +180,7 @@ module trc_regs
     end
 
     // Slot loss counters, reading 0 above the last slot
-    if (access_addr[11:5] == 7'h01) begin
+    if (access_addr[11:4] == 8'h02) begin
       mapped = 1'b1;
       for (int s = 0; s < NUM_SLOTS; s++) begin
         if (access_addr[4:0] == 5'(s)) begin
