@@ -67,7 +67,7 @@
       "+test=random +seed=1",
       "+test=random +seed=2"
     ],
-    "seconds": 20,
+    "seconds": 23,
     "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",

@@ -182,8 +182,8 @@ A slot tracks the request that it was allocated to, with accept cycle ``a``.
 
 Within one cycle a slot's records are ordered ACCEPT_A, ACCEPT_B, CAUSE,
 STEP, FINAL. Records of one slot reach the ring in the order of their events.
-Records of different slots bound to one ring are interleaved by a
-round-robin arbiter, and their order between slots is free.
+Records of different slots bound to one ring are interleaved by the ring's
+round-robin arbiter (see Trace rings).
 
 Losses
 ~~~~~~
@@ -261,8 +261,11 @@ Trace rings
 There are four rings of 512 records. A ring takes at most one record per
 cycle, so the block writes at most four records per cycle. The arbiter of a
 ring grants one of its bound slots that has a record waiting in every cycle
-in which the ring is not full, round-robin over slot numbers, so a waiting
-slot is granted within ``NUM_SLOTS`` grants of its ring.
+in which the ring is not full. It is a round-robin arbiter over slot numbers.
+Among the waiting slots it grants the first one above the slot that it
+granted last, and where there is none, the lowest-numbered one. After reset
+it starts from the lowest-numbered waiting slot. So a waiting slot is granted
+within ``NUM_SLOTS`` grants of its ring.
 
 The fill of a ring counts every granted record. A record can be read from
 the cycle after its grant. A full ring (fill 512) grants nothing, and its

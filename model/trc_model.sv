@@ -17,6 +17,11 @@ package trc_model_pkg;
   // Completions this close to a histogram read or clear may or may not be in it.
   localparam int HIST_MARGIN = 12;
 
+  // A record that is not dropped is in its slot queue, or its FINAL waits in
+  // the slot, at most this many cycles after its event. The order check takes
+  // a slot as waiting only from then on.
+  localparam int RECORD_SLACK = 32;
+
   // RECORD KINDS
   localparam logic [2:0] KIND_ACCEPT_A = 3'd0;
   localparam logic [2:0] KIND_ACCEPT_B = 3'd1;
@@ -105,6 +110,35 @@ package trc_model_pkg;
 
   function automatic bit column_command(logic [2:0] op);
     return op >= 3'd2 && op <= 3'd5;
+  endfunction
+
+  // ROUND-ROBIN ORDER
+  // Place of a slot in the arbiter's search after it granted last_slot: the
+  // slots above it, then from slot 0 up to last_slot itself. After reset
+  // (last_slot -1) the search starts at slot 0.
+  function automatic int round_robin_rank(int last_slot, int slot);
+    if (last_slot < 0)
+      return slot;
+    return (slot - last_slot - 1 + NUM_SLOTS) % NUM_SLOTS;
+  endfunction
+
+  // The grants for slots that all wait with the given numbers of records.
+  function automatic void round_robin_order(int last_slot, int records[NUM_SLOTS], ref int order[$]);
+    int left[NUM_SLOTS];
+    int best;
+    left = records;
+    order.delete();
+    do begin
+      best = -1;
+      for (int s = 0; s < NUM_SLOTS; s++)
+        if (left[s] > 0 && (best < 0 || round_robin_rank(last_slot, s) < round_robin_rank(last_slot, best)))
+          best = s;
+      if (best >= 0) begin
+        order.push_back(best);
+        left[best]--;
+        last_slot = best;
+      end
+    end while (best >= 0);
   endfunction
 
   // FILTER
@@ -277,6 +311,7 @@ package trc_model_pkg;
     bit aborted;
 
     logic [63:0] expected[$];
+    longint event_cycle[$];     // cycle of the event behind each expected record
 
     // scoreboard state
     bit sampled;
@@ -322,8 +357,13 @@ package trc_model_pkg;
       flush_exposed = 0;
       accept_loss = 0;
       ring_discarded = 0;
-      expected.push_back(accept_a_record(ts, addr));
-      expected.push_back(accept_b_record(ts, tag, kind, src, entry));
+      add_record(accept_a_record(ts, addr), cycle);
+      add_record(accept_b_record(ts, tag, kind, src, entry), cycle);
+    endfunction
+
+    function void add_record(logic [63:0] rec, longint cycle);
+      expected.push_back(rec);
+      event_cycle.push_back(cycle);
     endfunction
 
     // The code of the request's entry in one cycle after the accept.
@@ -334,11 +374,11 @@ package trc_model_pkg;
         run_code = code;
         run_length = 1;
       end else if (code != run_code) begin
-        expected.push_back(cause_record(ts, tag, run_code, code, run_length));
+        add_record(cause_record(ts, tag, run_code, code, run_length), cycle);
         run_code = code;
         run_length = 1;
       end else if (run_length == RUN_MAX) begin
-        expected.push_back(cause_record(ts, tag, run_code, code, RUN_MAX));
+        add_record(cause_record(ts, tag, run_code, code, RUN_MAX), cycle);
         run_length = 1;
       end else begin
         run_length++;
@@ -348,7 +388,7 @@ package trc_model_pkg;
     function void command(longint cycle, logic [47:0] ts, logic [2:0] op, logic [4:0] bank);
       if (aborted || completed)
         return;
-      expected.push_back(step_record(ts, tag, op, bank, cycle - accept_cycle));
+      add_record(step_record(ts, tag, op, bank, cycle - accept_cycle), cycle);
       if (column_command(op))
         window_open = 0;
     endfunction
@@ -360,7 +400,7 @@ package trc_model_pkg;
       window_open = 0;
       done_cycle = cycle;
       latency = cycle - accept_cycle;
-      expected.push_back(final_record(ts, run_code, run_length, dir, latency));
+      add_record(final_record(ts, run_code, run_length, dir, latency), cycle);
     endfunction
 
     function string name();
@@ -387,6 +427,18 @@ package trc_model_pkg;
     longint full_from[NUM_RINGS][$];  // a ring known full from this cycle
     longint full_until[NUM_RINGS][$]; // until its next read (-1 while none)
 
+    // Records read from each ring, in ring order, which is grant order.
+    int order_slot[NUM_RINGS][$];
+    int order_prev[NUM_RINGS][$];       // slot granted before, -1 after reset, -2 unknown
+    longint order_event[NUM_RINGS][$];  // -1 where unknown
+    longint order_start[NUM_RINGS][$];  // cycle in which its read was requested
+    longint order_grant[NUM_RINGS][$];  // earliest cycle in which it can have been granted
+    int order_last[NUM_RINGS];
+    bit order_counted[NUM_RINGS];       // no discard since reset, so read k removed grant k
+    int order_checked[NUM_RINGS];
+    int order_contests[NUM_RINGS];      // grants judged against another waiting slot
+    longint order_reset;
+
     function new();
       reset(0);
     endfunction
@@ -411,6 +463,18 @@ package trc_model_pkg;
         full_from[r].delete();
         full_until[r].delete();
       end
+      foreach (order_slot[r]) begin
+        order_slot[r].delete();
+        order_prev[r].delete();
+        order_event[r].delete();
+        order_start[r].delete();
+        order_grant[r].delete();
+        order_last[r] = -1;
+        order_counted[r] = 1;
+        order_checked[r] = 0;
+        order_contests[r] = 0;
+      end
+      order_reset = cycle;
     endfunction
 
     function void add(trc_request request);
@@ -594,8 +658,10 @@ package trc_model_pkg;
       s = int'(rec[60:57]);
       if (s >= NUM_SLOTS) begin
         fail($sformatf("ring %0d: record with slot %0d: %s", r, s, record_text(rec)));
+        order_last[r] = -2;
         return;
       end
+      add_grant(r, s, start);
       if (rec[63:61] == KIND_ACCEPT_A) begin
         request = find_accept(rec);
         if (request == null) begin
@@ -631,6 +697,7 @@ package trc_model_pkg;
         request.broken = 1;
         return;
       end
+      grant_event(r, request.event_cycle[j]);
       for (int k = request.cursor; k < j; k++)
         if (request.expected[k][63:61] != KIND_CAUSE && request.expected[k][63:61] != KIND_STEP) begin
           fail($sformatf("ring %0d: %s: %s is missing (only ACCEPT, STEP and CAUSE records can be lost)",
@@ -653,7 +720,70 @@ package trc_model_pkg;
       end
     endfunction
 
+    // GRANT ORDER
+    // A ring full at 512 grants record p only once record p - 512 is read, and
+    // never before record p - 1 nor before the event behind record p.
+    function void add_grant(int r, int s, longint start);
+      int p = order_slot[r].size();
+      longint earliest;
+      earliest = (p > 0) ? order_grant[r][p - 1] + 1 : order_reset;
+      if (order_counted[r] && p >= RING_DEPTH && order_start[r][p - RING_DEPTH] > earliest)
+        earliest = order_start[r][p - RING_DEPTH];
+      order_slot[r].push_back(s);
+      order_prev[r].push_back(order_last[r]);
+      order_event[r].push_back(-1);
+      order_start[r].push_back(start);
+      order_grant[r].push_back(earliest);
+      order_last[r] = s;
+    endfunction
+
+    function void grant_event(int r, longint cycle);
+      int p = order_slot[r].size() - 1;
+      order_event[r][p] = cycle;
+      if (cycle > order_grant[r][p])
+        order_grant[r][p] = cycle;
+    endfunction
+
+    // Each grant against the slots that certainly waited for it: a slot waited
+    // when a record of it, read later from the ring, had its event at least
+    // RECORD_SLACK cycles before the grant. No such slot may come before the
+    // granted one in the round-robin search.
+    function void check_order();
+      for (int r = 0; r < NUM_RINGS; r++) begin
+        longint next_event[NUM_SLOTS];
+        int size = order_slot[r].size();
+        foreach (next_event[x])
+          next_event[x] = -1;
+        for (int p = size - 1; p >= order_checked[r]; p--) begin
+          int s = order_slot[r][p];
+          int prev = order_prev[r][p];
+          int passed = -1;
+          bit contest = 0;
+          if (prev >= -1)
+            for (int x = 0; x < NUM_SLOTS; x++)
+              if (x != s && next_event[x] >= 0 && next_event[x] + RECORD_SLACK <= order_grant[r][p]) begin
+                contest = 1;
+                if (passed < 0 && round_robin_rank(prev, x) < round_robin_rank(prev, s))
+                  passed = x;
+              end
+          if (contest) begin
+            counted();
+            order_contests[r]++;
+          end
+          if (passed >= 0)
+            fail($sformatf("ring %0d: read %0d is a grant to slot %0d after %s, but slot %0d was waiting with a record of cycle %0d (grant not before cycle %0d)",
+                           r, p, s, (prev < 0) ? "reset" : $sformatf("slot %0d", prev), passed, next_event[passed],
+                           order_grant[r][p]));
+          if (order_event[r][p] >= 0)
+            next_event[s] = order_event[r][p];
+        end
+        order_checked[r] = size;
+      end
+    endfunction
+
     function void discard(int r, longint fill);
+      order_last[r] = -2;
+      order_counted[r] = 0;
       ring_discards[r] += fill;
       discard_total += fill;
       unknown_binding = 1;
@@ -711,6 +841,7 @@ package trc_model_pkg;
 
     // Checks once every ring has been read empty and every request has ended.
     function void check_drained();
+      check_order();
       foreach (requests[i]) begin
         trc_request q = requests[i];
         counted();

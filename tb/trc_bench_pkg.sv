@@ -1767,6 +1767,79 @@ package trc_bench_pkg;
       check_used_bins();
     endtask
     // RINGS
+    // Round-robin order. Slot r alone fills ring r to 512, so it is the last
+    // slot granted there. Slots r, r + 4 and r + 8 then wait on full ring r,
+    // each with a full queue and its FINAL, except one slot of rings 0 to 2
+    // that has only its ACCEPT pair and FINAL. Every read frees one entry and
+    // lets one grant through, so the records after the fill give the order.
+    task round_robin_contest();
+      longint t0;
+      int first[NUM_RINGS];
+      int contests[NUM_RINGS];
+      int length[NUM_RINGS];
+      int records[NUM_SLOTS];
+      int order[$];
+
+      t0 = cyc + 4;
+      for (int r = 0; r < NUM_RINGS; r++)
+        void'(plan_filler(t0 + r, RING_DEPTH, 2, region_base[3] | 40'(r)));
+      wait_cycles(2 * RING_DEPTH + 64);
+      for (int r = 0; r < NUM_RINGS; r++) begin
+        expect_fill(r, RING_DEPTH);
+        sb.ring_full(r, xfer_ack_cycle);
+      end
+      reg_expect(A_SLOT_BUSY, 32'd0, "SLOT_BUSY with every ring filled");
+
+      t0 = cyc + 4;
+      for (int s = 0; s < NUM_SLOTS; s++) begin
+        int r = s % NUM_RINGS;
+        tb_request q;
+        if (r < 3 && s / NUM_RINGS == 2 - r) begin
+          q = plan_simple(t0 + s, 0, 12, 0, -1, region_base[2] | 40'(s));
+          records[s] = 3;
+        end else begin
+          q = plan_simple(t0 + s, 0, 40, 30, -1, region_base[2] | 40'(s));
+          for (int c = 0; c < 12; c++)
+            q.add_code(t0 + s + 4 + c, 3'(1 + c % 7));
+          records[s] = 5;
+        end
+      end
+      wait_cycles(NUM_SLOTS + 60);
+      reg_expect(A_SLOT_BUSY, 32'hFFF, "SLOT_BUSY with every slot waiting for a full ring");
+
+      for (int r = 0; r < NUM_RINGS; r++) begin
+        int waiting[NUM_SLOTS];
+        string seen;
+        string wanted;
+        first[r] = sb.order_slot[r].size() + RING_DEPTH;
+        contests[r] = sb.order_contests[r];
+        drain_ring(r);
+        foreach (waiting[s])
+          waiting[s] = (s % NUM_RINGS == r) ? records[s] : 0;
+        round_robin_order(r, waiting, order);
+        length[r] = order.size();
+        seen = "";
+        wanted = "";
+        for (int i = first[r]; i < sb.order_slot[r].size(); i++)
+          seen = {seen, $sformatf(" %0d", sb.order_slot[r][i])};
+        foreach (order[i])
+          wanted = {wanted, $sformatf(" %0d", order[i])};
+        counted();
+        if (seen != wanted)
+          fail($sformatf("ring %0d: slots granted after the fill:%s, expected round-robin order:%s", r, seen,
+                         wanted));
+      end
+
+      // The scoreboard's own order check must have judged nearly every grant.
+      quiet_check();
+      for (int r = 0; r < NUM_RINGS; r++) begin
+        counted();
+        if (sb.order_contests[r] - contests[r] < length[r] - 1)
+          fail($sformatf("bench: ring %0d: only %0d grants judged against another waiting slot", r,
+                         sb.order_contests[r] - contests[r]));
+      end
+    endtask
+
     task test_rings();
       tb_request q[$];
       longint t0;
@@ -1808,6 +1881,8 @@ package trc_bench_pkg;
       expect_fill(0, RING_DEPTH);
       reg_expect(A_SLOT_BUSY, 32'h011, "SLOT_BUSY with two FINALs waiting for ring 0");
       quiet_check();
+
+      round_robin_contest();
 
       // watermark and interrupt at known fills
       target[0] = 40;
