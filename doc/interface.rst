@@ -21,7 +21,9 @@ Conventions
   the rising edge that ends cycle ``c``.
 - Times in records are the value of ``ts_time`` presented in the same cycle
   as the event.
-- ``NUM_SLOTS`` is 12. Slot numbers run from 0 to ``NUM_SLOTS - 1``.
+- ``NUM_SLOTS`` is the number of sample slots, 12 in this release and 8 to
+  16 in general. ``INFO[7:0]`` gives it. Slot numbers run from 0 to
+  ``NUM_SLOTS - 1``.
 - Register widths are 32 bits. Fields not listed read as 0 and are ignored
   on writes.
 

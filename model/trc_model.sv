@@ -1,7 +1,8 @@
 package trc_model_pkg;
 
   // SIZES
-  localparam int NUM_SLOTS = 12;
+  // The slot count follows the design's package, from 8 to 16 slots.
+  localparam int NUM_SLOTS = trc_pkg::NUM_SLOTS;
   localparam int NUM_RINGS = 4;
   localparam int RING_DEPTH = 512;
   localparam int NUM_ENTRIES = 24;
@@ -10,8 +11,8 @@ package trc_model_pkg;
   localparam int LATENCY_MAX = (1 << 20) - 1;
 
   // A completed slot whose ring is not full drains its queue and FINAL within
-  // this many cycles. Five records at one grant in NUM_SLOTS cycles each, plus
-  // room for the design's pipeline.
+  // this many cycles. Five records at one grant in NUM_SLOTS cycles each (16
+  // at most), plus room for the design's pipeline.
   localparam int DRAIN_CYCLES = 128;
 
   // Completions this close to a histogram read or clear may or may not be in it.

@@ -192,6 +192,7 @@ package trc_bench_pkg;
 
   localparam logic [31:0] ID_VALUE = 32'h5452_4301;
   localparam logic [31:0] INFO_VALUE = {16'd512, 8'd4, 8'(NUM_SLOTS)};
+  localparam logic [31:0] ALL_SLOTS = (32'd1 << NUM_SLOTS) - 32'd1;
 
   // BENCH
   class trc_bench;
@@ -234,6 +235,7 @@ package trc_bench_pkg;
     bit tag_busy[256];
     traffic_t traffic;
     bit traffic_on = 0;
+    int done_streak[2] = '{0, 0};   // cycles in a row with a completion presented, per direction
     int next_id = 0;
 
     // CYCLE RECORD (written at the falling edge, read at the next rising edge)
@@ -586,7 +588,7 @@ package trc_bench_pkg;
         end else if (d == 1 && write_done_plan.exists(k)) begin
           cur_done[d] = write_done_plan[k];
           write_done_plan.delete(k);
-        end else begin
+        end else if (done_streak[d] < 31) begin
           foreach (live[i]) begin
             tb_request c = live[i];
             if (c.exact || c.dir != d || c.completed || c.accept_cycle < 0 || !c.commands_done() ||
@@ -600,6 +602,11 @@ package trc_bench_pkg;
           cur_done[d].completed = 1;
           cur_done[d].done_cycle = k;
         end
+        // The scheduler leaves a cycle without a completion of each direction in every 32.
+        done_streak[d] = (cur_done[d] != null) ? done_streak[d] + 1 : 0;
+        if (done_streak[d] == 32)
+          fail($sformatf("bench: %s completions planned in 32 cycles in a row, up to cycle %0d",
+                         d ? "write" : "read", k));
       end
 
       // CAUSE CODES
@@ -1301,6 +1308,8 @@ package trc_bench_pkg;
         if (sum != expected)
           fail($sformatf("SLOT_LOSS adds up to %0d over the slots, expected %0d", sum, expected));
       end
+      for (int s = NUM_SLOTS; s < 16; s++)
+        reg_expect(A_SLOT_LOSS + 12'(s), 32'd0, $sformatf("SLOT_LOSS[%0d] of a slot that does not exist", s));
       reg_expect(A_SAMPLED, 32'(sampled_total - sampled_base), "SAMPLED_COUNT");
       reg_read(A_NOSLOT, data);
       low = noslot_low - noslot_base_low;
@@ -1415,7 +1424,7 @@ package trc_bench_pkg;
       reg_expect(A_SAMPLED, 32'd0, "SAMPLED_COUNT after reset");
       for (logic [11:0] a = A_FILT_CTRL; a <= A_SEED; a++)
         reg_expect(a, 32'd0, "filter register after reset");
-      for (int s = 0; s < NUM_SLOTS; s++)
+      for (int s = 0; s < 16; s++)
         reg_expect(A_SLOT_LOSS + 12'(s), 32'd0, "SLOT_LOSS after reset");
       for (int r = 0; r < NUM_RINGS; r++) begin
         ring_fill(r, fill);
@@ -1426,6 +1435,20 @@ package trc_bench_pkg;
         if (!err)
           fail($sformatf("RING_DATA_LO[%0d] of an empty ring after reset not answered with cfg_err", r));
       end
+    endtask
+
+    // SLOT COUNT
+    // The model and the bench take the slot count from the design's package,
+    // so the block must report the same count.
+    task check_slot_count();
+      logic [31:0] info;
+      counted();
+      if (NUM_SLOTS < 8 || NUM_SLOTS > 16)
+        fail($sformatf("bench: NUM_SLOTS is %0d, but the bench covers 8 to 16 slots", NUM_SLOTS));
+      reg_read(A_INFO, info);
+      counted();
+      if (info[7:0] !== 8'(NUM_SLOTS))
+        fail($sformatf("INFO reports %0d slots, but the design's package has %0d", info[7:0], NUM_SLOTS));
     endtask
 
     // TESTS
@@ -1543,6 +1566,12 @@ package trc_bench_pkg;
         if (snap_writes[r] >= RING_DEPTH)
           fail($sformatf("workload: ring %0d took %0d records since reset, so it may have been full", r,
                          snap_writes[r]));
+        // The write counters and the cycle counter are copied in one cycle, so
+        // a ring backed up over the whole window took one record per cycle.
+        counted();
+        if (longint'(snap_writes[r] - first_writes[r]) != delta)
+          fail($sformatf("workload: ring %0d took %0d records in %0d cycles, expected one in every cycle", r,
+                         snap_writes[r] - first_writes[r], delta));
       end
       counted();
       if (delta < 256)
@@ -1690,13 +1719,13 @@ package trc_bench_pkg;
       program_filter(match_all());
       set_counting(1);
 
-      // exhaustion: twenty picks for twelve slots
+      // exhaustion: eight picks more than there are slots
       t0 = cyc + 4;
-      for (int i = 0; i < 20; i++)
+      for (int i = 0; i < NUM_SLOTS + 8; i++)
         q.push_back(plan_simple(t0 + i, i % 2, 300 + i, 250 + i, -1, region_base[i % 4] | 40'(i)));
       wait_cycles(60);
-      reg_expect(A_SLOT_BUSY, 32'hFFF, "SLOT_BUSY with every slot taken");
-      reg_expect(A_SAMPLED, 32'd12, "SAMPLED_COUNT after exhaustion");
+      reg_expect(A_SLOT_BUSY, ALL_SLOTS, "SLOT_BUSY with every slot taken");
+      reg_expect(A_SAMPLED, 32'(NUM_SLOTS), "SAMPLED_COUNT after exhaustion");
       reg_expect(A_NOSLOT, 32'd8, "NOSLOT_COUNT after exhaustion");
       counted();
       foreach (q[i])
@@ -1721,7 +1750,7 @@ package trc_bench_pkg;
         q.push_back(r);
       end
       wait_cycles(120);
-      reg_expect(A_SLOT_BUSY, 32'hFFF, "SLOT_BUSY before the flush");
+      reg_expect(A_SLOT_BUSY, ALL_SLOTS, "SLOT_BUSY before the flush");
       reg_write(A_CMD, CMD_FLUSH);
       sb.flush(xfer_req_cycle, xfer_ack_cycle);
       wait_cycles(8);
@@ -1768,15 +1797,17 @@ package trc_bench_pkg;
     endtask
     // RINGS
     // Round-robin order. Slot r alone fills ring r to 512, so it is the last
-    // slot granted there. Slots r, r + 4 and r + 8 then wait on full ring r,
-    // each with a full queue and its FINAL, except one slot of rings 0 to 2
-    // that has only its ACCEPT pair and FINAL. Every read frees one entry and
-    // lets one grant through, so the records after the fill give the order.
+    // slot granted there. Then every slot takes a request, and slots r, r + 4,
+    // r + 8 and r + 12, as far as they exist, wait on full ring r. Each has a
+    // full queue and its FINAL, except one slot of rings 0 to 2, a different
+    // place in each group, that has only its ACCEPT pair and FINAL. Every read
+    // frees one entry and lets one grant through, so the records after the
+    // fill give the order.
     task round_robin_contest();
       longint t0;
       int first[NUM_RINGS];
       int contests[NUM_RINGS];
-      int length[NUM_RINGS];
+      int contested[NUM_RINGS];
       int records[NUM_SLOTS];
       int order[$];
 
@@ -1793,8 +1824,9 @@ package trc_bench_pkg;
       t0 = cyc + 4;
       for (int s = 0; s < NUM_SLOTS; s++) begin
         int r = s % NUM_RINGS;
+        int group = (NUM_SLOTS - 1 - r) / NUM_RINGS + 1;    // slots bound to ring r
         tb_request q;
-        if (r < 3 && s / NUM_RINGS == 2 - r) begin
+        if (r < NUM_RINGS - 1 && s / NUM_RINGS == group - 1 - r) begin
           q = plan_simple(t0 + s, 0, 12, 0, -1, region_base[2] | 40'(s));
           records[s] = 3;
         end else begin
@@ -1805,7 +1837,7 @@ package trc_bench_pkg;
         end
       end
       wait_cycles(NUM_SLOTS + 60);
-      reg_expect(A_SLOT_BUSY, 32'hFFF, "SLOT_BUSY with every slot waiting for a full ring");
+      reg_expect(A_SLOT_BUSY, ALL_SLOTS, "SLOT_BUSY with every slot waiting for a full ring");
 
       for (int r = 0; r < NUM_RINGS; r++) begin
         int waiting[NUM_SLOTS];
@@ -1817,7 +1849,14 @@ package trc_bench_pkg;
         foreach (waiting[s])
           waiting[s] = (s % NUM_RINGS == r) ? records[s] : 0;
         round_robin_order(r, waiting, order);
-        length[r] = order.size();
+        // Grants with another slot still waiting, so all but the last slot's tail.
+        contested[r] = 0;
+        foreach (order[i])
+          for (int j = i + 1; j < order.size(); j++)
+            if (order[j] != order[i]) begin
+              contested[r]++;
+              break;
+            end
         seen = "";
         wanted = "";
         for (int i = first[r]; i < sb.order_slot[r].size(); i++)
@@ -1830,13 +1869,13 @@ package trc_bench_pkg;
                          wanted));
       end
 
-      // The scoreboard's own order check must have judged nearly every grant.
+      // The scoreboard's own order check must have judged every such grant.
       quiet_check();
       for (int r = 0; r < NUM_RINGS; r++) begin
         counted();
-        if (sb.order_contests[r] - contests[r] < length[r] - 1)
-          fail($sformatf("bench: ring %0d: only %0d grants judged against another waiting slot", r,
-                         sb.order_contests[r] - contests[r]));
+        if (sb.order_contests[r] - contests[r] < contested[r])
+          fail($sformatf("bench: ring %0d: only %0d of %0d grants judged against another waiting slot", r,
+                         sb.order_contests[r] - contests[r], contested[r]));
       end
     endtask
 
@@ -2258,8 +2297,12 @@ package trc_bench_pkg;
       drain_all();
       check_used_bins();
 
-      // DR-5: completions in every cycle around a clear of the read histogram
-      plan_latency_burst(cyc + 40, 90, 1, 0, 5);
+      // DR-5: completions in every cycle around a clear of the read histogram.
+      // Runs of 31 keep the scheduler's free cycles away from the clear's effect.
+      plan_latency_burst(cyc + 40, 11, 1, 0, 5);
+      plan_latency_burst(cyc + 52, 31, 1, 0, 5);
+      plan_latency_burst(cyc + 84, 31, 1, 0, 5);
+      plan_latency_burst(cyc + 116, 17, 1, 0, 5);
       wait_cycles(60);
       clear_hist(1, 0);
       wait_cycles(80);
@@ -2281,7 +2324,8 @@ package trc_bench_pkg;
       check_bin(0, 7);
 
       // reads while the same bin is updated
-      plan_latency_burst(cyc + 4, 60, 1, 1, 9);
+      plan_latency_burst(cyc + 4, 31, 1, 1, 9);
+      plan_latency_burst(cyc + 36, 29, 1, 1, 9);
       for (int i = 0; i < 4; i++)
         check_bin_low(1, 9);
       settle();
@@ -2354,8 +2398,6 @@ package trc_bench_pkg;
       bit aborted;
 
       check_reset_values();
-      reg_expect(A_SLOT_LOSS + 12'd12, 32'd0, "SLOT_LOSS[12]");
-      reg_expect(A_SLOT_LOSS + 12'd15, 32'd0, "SLOT_LOSS[15]");
 
       add_rw(A_FILT_CTRL, 32'h0000_00F7, 32'd0);
       add_rw(A_MATCH_LO, 32'hFFFF_FFFF, 32'd0);
@@ -2383,10 +2425,11 @@ package trc_bench_pkg;
       check_rw("after the first pass");
 
       // read-only registers answer writes with cfg_err and keep their value
-      read_only = '{A_ID, A_INFO, A_IRQ_STATUS, A_SLOT_BUSY, A_NOSLOT, A_SAMPLED, A_SLOT_LOSS, A_SLOT_LOSS + 12'd11,
-                    A_RING, A_RING + 12'd1, A_RING + 12'd2, A_RING + 12'd13, A_CNT_SNAP, A_CNT_SNAP + 12'd31,
-                    A_CYCLE_SNAP, A_CYCLE_SNAP + 12'd1, A_RING_WRITES, A_RING_WRITES + 12'd3, A_HIST_RD,
-                    A_HIST_RD + 12'd255, A_HIST_WR + 12'd1, A_HIST_WR + 12'd200};
+      read_only = '{A_ID, A_INFO, A_IRQ_STATUS, A_SLOT_BUSY, A_NOSLOT, A_SAMPLED, A_SLOT_LOSS,
+                    A_SLOT_LOSS + 12'(NUM_SLOTS - 1), A_SLOT_LOSS + 12'd15, A_RING, A_RING + 12'd1, A_RING + 12'd2,
+                    A_RING + 12'd13, A_CNT_SNAP, A_CNT_SNAP + 12'd31, A_CYCLE_SNAP, A_CYCLE_SNAP + 12'd1,
+                    A_RING_WRITES, A_RING_WRITES + 12'd3, A_HIST_RD, A_HIST_RD + 12'd255, A_HIST_WR + 12'd1,
+                    A_HIST_WR + 12'd200};
       foreach (read_only[i])
         expect_error(1, read_only[i], 32'(pick.next()));
       reg_expect(A_ID, ID_VALUE, "ID after a write");
@@ -2812,6 +2855,7 @@ package trc_bench_pkg;
       traffic_on = 1;
       wait_cycles(48);
       traffic_on = 0;
+      check_slot_count();
 
       case (test_name)
         "workload": test_workload();
