@@ -1,0 +1,143 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON_EXE ?= /opt/eda/bin/python3
+NUM_CORES ?= 8
+
+BUILD = build/flow
+RESULTS = $(BUILD)/results/asap7/trc/base
+STAMPS = $(BUILD)/stamps
+CONFIG = flow/trc/config.mk
+
+# The platform's list leaves out DFFHQx4, which has no scan twin, and bars the scan flops that the swap brings in.
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
+
+# ORFS runs the steps of a stage in order, so its goals must never run in parallel.
+ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CONFIG) WORK_HOME=$(BUILD) \
+	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)" $(if $(TRC_RTL),TRC_RTL="$(TRC_RTL)")
+RTL = $(or $(TRC_RTL),$(shell $(PYTHON_EXE) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null))
+
+SIGNOFF = signoff run signoff/trc.toml
+
+.PHONY: all synth floorplan place cts route final report-place report-cts check-floorplan test-check-floorplan early ci ci-function ci-flow clean-flow placed-figures picture FORCE
+
+all: place
+
+# STAMPS
+# A stage is redone when the content of its inputs changes. Each stamp holds their checksums (the previous stage's
+# database and constraints, and the stage's scripts), the settings of the stage's sections of the configuration
+# without comments, and the stage's own arguments. It is rewritten only when they differ, so make sees a new date
+# exactly then.
+config_section = awk '/^\# [A-Z ]+$$/{keep = index("$(1)", $$2)} keep && !/^\#/' $(CONFIG)
+define stamp
+	@mkdir -p $(STAMPS)
+	@{ md5sum $(2); $(call config_section,$(3)); echo "$(DONT_USE) $(NUM_CORES) $(4)"; } > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "Inputs changed: $(notdir $(1))"; fi
+endef
+
+$(STAMPS)/synth: FORCE
+	$(call stamp,$@,$(RTL) constraints/*.sdc,SOURCES LIBRARIES SYNTHESIS)
+
+$(STAMPS)/floorplan: $(RESULTS)/1_synth.odb FORCE
+	$(call stamp,$@,$< $(RESULTS)/1_synth.sdc flow/trc/outline.tcl flow/trc/pins.tcl flow/trc/macros.tcl flow/trc/strips.tcl flow/trc/pdn.tcl flow/lib/scan_swap.tcl,SOURCES LIBRARIES FLOORPLAN)
+
+$(STAMPS)/place: $(RESULTS)/2_floorplan.odb FORCE
+	$(call stamp,$@,$< $(RESULTS)/2_floorplan.sdc flow/lib/scan_stitch.tcl,SOURCES LIBRARIES PLACEMENT,$(PLACE_ARGS))
+
+$(STAMPS)/cts: $(RESULTS)/3_place.odb FORCE
+	$(call stamp,$@,$< $(RESULTS)/3_place.sdc flow/trc/clock.tcl constraints/*.sdc,SOURCES LIBRARIES CLOCK TREE)
+
+$(STAMPS)/route: $(RESULTS)/4_cts.odb FORCE
+	$(call stamp,$@,$< $(RESULTS)/4_cts.sdc,SOURCES LIBRARIES ROUTING)
+
+$(STAMPS)/final: $(RESULTS)/5_route.odb FORCE
+	$(call stamp,$@,$< $(RESULTS)/5_route.sdc flow/lib/layer_rc.tcl,SOURCES LIBRARIES FINISHING)
+
+# STAGES
+synth: $(RESULTS)/1_synth.odb
+$(RESULTS)/1_synth.odb: $(STAMPS)/synth
+	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+
+floorplan: $(RESULTS)/2_floorplan.odb
+$(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan
+	$(ORFS) do-floorplan
+
+# Placement is timed at the slow corner alone. Its repair covers slew, capacitance and setup, for which that
+# corner binds, and hold waits for the clock tree. Both corners cost twice the time in timing-driven placement.
+PLACE_ARGS = CORNERS=slow
+place: $(RESULTS)/3_place.odb
+$(RESULTS)/3_place.odb: $(STAMPS)/place
+	$(ORFS) do-place $(PLACE_ARGS)
+
+cts: $(RESULTS)/4_cts.odb
+$(RESULTS)/4_cts.odb: $(STAMPS)/cts
+	$(ORFS) do-cts
+
+route: $(RESULTS)/5_route.odb
+$(RESULTS)/5_route.odb: $(STAMPS)/route
+	$(ORFS) do-route
+
+final: $(RESULTS)/6_final.gds
+$(RESULTS)/6_final.gds: $(STAMPS)/final
+	$(ORFS) do-finish do-gds
+
+# REPORTS
+report-place: $(RESULTS)/3_place.odb
+	$(ORFS) run RUN_SCRIPT=flow/lib/report_timing.tcl RUN_LOG_NAME_STEM=report_place TRC_STAGE=3_place
+
+report-cts: $(RESULTS)/4_cts.odb
+	$(ORFS) run RUN_SCRIPT=flow/lib/report_timing.tcl RUN_LOG_NAME_STEM=report_cts TRC_STAGE=4_cts
+
+# CHECKS
+OPENROAD = openroad -no_init -no_splash -exit -threads $(NUM_CORES)
+
+check-floorplan: $(RESULTS)/3_place.odb
+	TRC_ODB=$< TRC_CONFIG=$(CONFIG) $(OPENROAD) scripts/check_floorplan.tcl | tee $(BUILD)/check_floorplan.log
+
+# The check must fail on a placed database with one macro turned.
+test-check-floorplan: $(RESULTS)/3_place.odb
+	@mkdir -p $(BUILD)/cases
+	TRC_ODB=$< TRC_BAD_ODB=$(BUILD)/cases/turned_macro.odb $(OPENROAD) tests/cases/turned_macro.tcl
+	@if TRC_ODB=$(BUILD)/cases/turned_macro.odb TRC_CONFIG=$(CONFIG) $(OPENROAD) scripts/check_floorplan.tcl \
+		> $(BUILD)/cases/turned_macro.log; then echo "The check passed a turned macro"; exit 1; fi
+	grep -F 'FAIL macros/g_ring\[2\].u_ring.u_bank1.u_macro: orientation MY' $(BUILD)/cases/turned_macro.log
+
+early: $(RESULTS)/3_place.odb
+	$(SIGNOFF) --early $<
+
+# CI
+# The function checks on the sources run beside the flow through placement, which is then held to its constraints,
+# taps, floorplan and scan targets.
+ci:
+	$(MAKE) --no-print-directory -j2 --output-sync=target ci-function ci-flow
+
+ci-function:
+	$(SIGNOFF) --only lock,design,bench,mutants
+	$(MAKE) --no-print-directory reset-xcheck test-reset-xcheck
+
+ci-flow:
+	$(MAKE) -j1 place
+	$(MAKE) -j1 early
+	$(MAKE) -j1 check-floorplan
+	$(MAKE) -j1 test-check-floorplan
+	$(MAKE) -j1 placed-figures
+
+clean-flow:
+	rm -rf $(BUILD)/results $(BUILD)/logs $(BUILD)/objects $(BUILD)/reports $(STAMPS)
+
+# BENCH
+-include tb/bench.mk
+
+# FIGURES
+# Functional timing with the sign-off constraints, cell count, Vt mix and utilization of the placed design.
+placed-figures: $(RESULTS)/3_place.odb
+	TRC_ODB=$< $(OPENROAD) scripts/placed_figures.tcl | tee $(BUILD)/placed_figures.log | grep '^FIGURE'
+
+# The placed layout picture committed in runs/.
+picture: $(RESULTS)/3_place.odb
+	TRC_ODB=$< TRC_BOXES=$(BUILD)/place_boxes.txt $(OPENROAD) scripts/layout_boxes.tcl
+	$(PYTHON_EXE) scripts/layout_picture.py $(BUILD)/place_boxes.txt runs/trc_place.png 360
+
+# OWN CHECKS
+include scripts/checks.mk

@@ -1,0 +1,63 @@
+Runs
+====
+
+Every run that decided something, in order. Placed figures come from
+``make placed-figures`` (``scripts/placed_figures.tcl``): functional mode
+with the sign-off constraints, the slow corner, ideal clocks and parasitics
+estimated from placement. Timing that goes through the SRAM macros rests on
+their typical-only views and is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - NUM_SLOTS
+     - stage reached
+     - synthesized cells
+     - placed cells
+     - WNS (ps)
+     - TNS (ps)
+     - hold
+     - overflow
+     - DRC
+     - cell area (um2)
+     - record
+   * - P1
+     - 12
+     - detailed placement
+     - 57,286
+     - not counted
+     - -362 (flow constraints, scan pins free)
+     - not read
+     - not run
+     - not run
+     - not run
+     - not counted
+     - :doc:`p1_trial_placement`
+   * - P2
+     - 12
+     - detailed placement
+     - 52,720
+     - 51,274
+     - +43.1
+     - 0
+     - not run
+     - not run
+     - not run
+     - 7,506
+     - :doc:`p2_slot_count`
+   * - P3
+     - 11
+     - detailed placement
+     - 49,925
+     - 48,562
+     - +49.3
+     - 0
+     - not run
+     - not run
+     - not run
+     - 7,137
+     - :doc:`p2_slot_count`
+
+Hold, overflow and DRC wait for the clock tree and routing, which no run
+has reached yet.

@@ -1,0 +1,2 @@
+read_db $::env(CHECKS_ODB)
+write_verilog $::env(CHECKS_NETLIST)
