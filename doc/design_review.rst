@@ -10,9 +10,9 @@ fixed plan added six cases, R2-1 to R2-6. The design specification and the
 interface specification carry every fix.
 
 Each row gives the failing case, its severity, the fix (or why there is none)
-and the test or run that covers it. An entry marked *planned* does not exist
-yet. Its description says what it must show, and its name is entered once the
-testbench or the run is in place.
+and the test or run that covers it. Tests are runs of the
+testbench (``+test=NAME``). An entry marked *planned* does not exist yet, and
+its description says what it must show.
 
 .. list-table::
    :header-rows: 1
@@ -32,8 +32,8 @@ testbench or the run is in place.
      - A slot is free only when its request has ended and its queue is empty,
        and it keeps its ring until then. A flush empties the queues and counts
        the records as lost.
-     - *Planned test.* Fill a ring, complete a request on it and pick in the
-       next cycle. Every request's records arrive on one ring.
+     - ``test=slots``: a full ring, a completion and a pick in the next
+       cycle. Every request's records arrive on one ring.
    * - DR-2
      - With 511 records in a ring and two slots waiting, the arbiter grants
        one into staging and, still seeing 511, grants the second, which
@@ -41,7 +41,7 @@ testbench or the run is in place.
      - serious
      - The write pointer advances at the grant, so the full test counts the
        staged record. The staging register carries its ring address.
-     - *Planned test.* Fill to 511 with two slots waiting. No entry is
+     - ``test=rings``: fill 511 with two slots waiting. No entry is
        overwritten and the ring holds exactly 512.
    * - DR-3
      - The ``mc_clk`` side acknowledges a read, then ``mc_rst_n`` clears the
@@ -51,8 +51,8 @@ testbench or the run is in place.
      - ``mc_rst_n`` alone clears neither the acknowledge nor the read data
        hold, so an acknowledged transfer returns its data. A transfer that
        arrives during the reset gets ``cfg_err`` (completed by R2-2).
-     - *Planned test.* ``mc_rst_n`` asserted in each ``mc_clk`` cycle of a
-       read and of a write.
+     - ``test=reset_mc``: ``mc_rst_n`` asserted in each ``mc_clk`` cycle of
+       a read and of a write.
    * - DR-4
      - From a random start state a clock gate is closed, so the synchronous
        reset never reaches its flops. A stale sampling enable or ring pointer
@@ -60,9 +60,11 @@ testbench or the run is in place.
        ``irq_ring`` raised.
      - serious
      - Every ``trc_icg`` ORs its domain's reset into its enable.
-     - *Planned test.* Reset of the gate-level netlist from random states and
-       from all ones. *Planned run.* The four-state reset simulation, with no
-       control output unknown.
+     - Every run releases both resets at their minimum length and presents
+       accepts from the first cycle after the release, and none may be
+       flagged. ``make reset-xcheck``: no control output unknown after each
+       reset from an all-unknown start. *Planned run.* The sign-off gate-level
+       runs from random and all-ones starts.
    * - DR-5
      - A walker that clears the histogram bins after reset is still running
        when software reads a bin, which returns a count from before the
@@ -71,8 +73,8 @@ testbench or the run is in place.
      - serious
      - Each histogram has a 128-bit valid vector, zeroed in one cycle together
        with the counts in flight. An invalid bin reads as 0.
-     - *Planned test.* Read every bin in the first cycles after a reset, and
-       send a completion to one bin in each cycle around a clear.
+     - ``test=hist``: every bin read in the first cycles after a reset, and
+       completions to one bin in each cycle around a clear.
    * - DR-6
      - With a separately built clock trunk the tree builder leaves gated
        branches unbalanced. The sign-off manual's ASAP7 notes give 84 ps of
@@ -92,16 +94,17 @@ testbench or the run is in place.
      - The two banks of a ring abut, so a column is 174 um tall, and the
        histograms move below the north edge, west of the columns. The core
        must be at least 180 um tall.
-     - *Planned run.* The floorplan check on the placed design (macro
-       legality, halos, orientation) at the chosen ``NUM_SLOTS``.
+     - ``make check-floorplan`` on the placed design at 12 slots (run P2):
+       columns abut, orientation R0, halos and pin strips kept.
    * - DR-8
      - The request's fields alone (40 + 8 + 2 + 6 + 5 = 61 bits) with the
        kind, slot number and loss flag exceed 64 bits before any timestamp.
      - moderate
      - Two ACCEPT records, written through the queue's two write ports at
        allocation. Cause tracking starts in the next cycle.
-     - *Planned test.* Requests with all-ones fields decode back exactly from
-       the ring.
+     - ``test=workload`` and ``test=random``: every record read back is
+       compared field by field, with random addresses, tags, sources and
+       entries. *Planned test.* Fields at all ones.
    * - DR-9
      - A completion reads bin 7 at the edge at which the previous update of
        bin 7 is written, gets the old count, and the earlier update is lost.
@@ -110,8 +113,8 @@ testbench or the run is in place.
      - H1 forwards from H2 and from an H3 register that holds the write of
        the read's own edge, the younger first. Our macro model has the
        Liberty's pins and returns old data at the write's edge.
-     - *Planned test.* Completions to one bin at gaps of 1, 2 and 3 cycles,
-       and back to back for 20 cycles.
+     - ``test=hist``: completions to one bin at gaps of 1 to 4 cycles, and
+       24 back to back.
    * - DR-10
      - Software reads the low word of a bin holding 0xFFFF_FFFF, an update
        carries it to 0x1_0000_0000, and the high word then reads 1, so the
@@ -120,8 +123,8 @@ testbench or the run is in place.
      - The low-word access captures all 64 bits into a hold register and the
        high word returns the held half, for bins, ring records and counter
        snapshots.
-     - *Planned test.* A low-word read, an update, then the high-word read,
-       for each kind of wide value.
+     - ``test=hist``: a low-word read, an update, then the high-word read.
+       ``test=regs``: the shared hold register across kinds of wide value.
    * - DR-11
      - A 40-bit match value changed one 32-bit word at a time leaves the
        filter comparing with a mixed value for many cycles, in which matching
@@ -129,7 +132,7 @@ testbench or the run is in place.
      - moderate
      - Shadow registers, moved into the filter in one cycle by a write of the
        filter control register.
-     - *Planned test.* A filter change under traffic. Every accept is judged
+     - ``test=filter``: filter changes under traffic. Every accept is judged
        by the old or the new setting, never a mixture.
    * - DR-12
      - A third of the 121.8 um core is 40.6 um, less than the 45.4 um of the
@@ -147,16 +150,17 @@ testbench or the run is in place.
      - moderate
      - Budget 20 gates plus about 0.6 ps per um of buffered wire, and keep
        80 ps in reserve on the grant-and-pop loop.
-     - *Planned run.* Placed timing at SS with scan flops, clock gates, OCV
-       and uncertainty, with the reserve shown on the loop's worst path.
+     - Run P2 (``make placed-figures``): worst setup slack +43 ps at SS with
+       scan flops, clock gates, OCV and uncertainty, and 138 ps on the loop's
+       registers.
    * - DR-14
      - Chains 0 to 7 hold about 975 flops each and chain 8 about 200, so a
        5% balance rule over all nine chains fails by construction.
      - moderate
      - Chains 0 to 7 are balanced within 5%. The length of chain 8 is stated
        in the integration notes.
-     - *Planned run.* The scan check on the stitched design and the scan
-       shift simulation through every chain.
+     - ``make scan-shift`` on the placed netlist: chains 0 to 7 hold 1,177 or
+       1,178 flops, chain 8 holds 80, and a pattern passes every chain.
    * - R2-1
      - A request completes while its slot's queue is full, and its FINAL is
        dropped. The slot never ends, and when the scheduler reuses the tag
@@ -167,7 +171,7 @@ testbench or the run is in place.
        latency and updates the histogram once. FINAL waits in the slot until
        the queue has room and is never dropped there. The slot then frees by
        the usual rule.
-     - *Planned test.* A completion with a full slot queue on a full ring,
+     - ``test=slots``: a completion with a full slot queue on a full ring,
        then the tag reused by an unsampled request. FINAL arrives once, the
        histogram counts once, and the slot frees.
    * - R2-2
@@ -180,8 +184,9 @@ testbench or the run is in place.
        an unacknowledged request is answered with ``cfg_err`` and has no
        effect. A transfer being executed when the reset takes hold also gets
        ``cfg_err``, since the reset undoes what it did.
-     - *Planned test.* ``mc_rst_n`` asserted and released in each
-       ``mc_clk`` cycle of a read and of a write. Every transfer ends.
+     - ``test=reset_mc``: ``mc_rst_n`` asserted in each ``mc_clk`` cycle of a
+       read and of a write, and reads raised around the release. Every
+       transfer ends.
    * - R2-3
      - A slot follows its entry's cause from the cycle after allocation,
        while the entry holds the request only from enqueue, and the scheduler
@@ -192,7 +197,7 @@ testbench or the run is in place.
        is an integration requirement. Cause tracking stops at the request's
        column command (``RD``, ``WR``, ``RDA`` or ``WRA``), and the run then in
        progress goes into FINAL.
-     - *Planned test.* The entry is refilled after the column command and its
+     - ``test=cause``: the entry is refilled after the column command and its
        cause keeps changing. No CAUSE record follows the column command, and
        FINAL carries the last run.
    * - R2-4
@@ -204,9 +209,9 @@ testbench or the run is in place.
      - ``cfg_rst_n`` clears only the request and control state, not the held
        address, write data and write flag. The port takes no new request
        until the old handshake is idle again.
-     - *Planned test.* ``cfg_rst_n`` asserted in each ``cfg_clk`` cycle of a
-       write. The addressed register takes the written value or keeps its
-       old one, and no other register changes.
+     - ``test=reset_cfg``: ``cfg_rst_n`` asserted in each ``cfg_clk`` cycle
+       of a write. The addressed register takes the written value or keeps
+       its old one, and no other register changes.
    * - R2-5
      - The reset synchronizer's asynchronous assertion drove D inputs and
        clock-gate enables directly. A reset falling just before an edge
@@ -219,10 +224,10 @@ testbench or the run is in place.
        synchronous resets and gate enables. The reset takes hold at the third
        rising edge after the pin falls and ends at the fifth after it rises.
        The minimum lengths are unchanged.
-     - *Planned run.* Setup and hold of the reset paths from the plain flops
-       in the sign-off timing run. *Planned test.* A reset asserted in each
-       cycle of a register read, and the edges at which the reset takes hold
-       and ends.
+     - ``test=reset_mc``: a reset asserted in each cycle of a register read,
+       and accepts from the first cycle after the release. *Planned run.*
+       Setup and hold of the reset paths from the plain flops in the
+       sign-off timing run.
    * - R2-6
      - The case held that ``irq_ring`` cannot meet its 550 ps output delay
        once 300 ps of clock insertion is added, and that the 0 ps minimum

@@ -59,5 +59,20 @@ their typical-only views and is an estimate.
      - 7,137
      - :doc:`p2_slot_count`
 
-Hold, overflow and DRC wait for the clock tree and routing, which no run
-has reached yet.
+   * - P4
+     - 12
+     - detailed placement
+     - 52,720
+     - 51,158
+     - +29.1
+     - 0
+     - not run
+     - not run
+     - not run
+     - 7,490
+     - :doc:`p4_committed_flow`
+
+P2 and P3 were placed by the flow as it stood just before commit 7cef093.
+P4 is the same flow as committed there, rebuilt from a clean checkout by the
+CI script. Hold, overflow and DRC wait for the clock tree and routing, which
+no run has reached yet.

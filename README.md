@@ -4,24 +4,24 @@ Eschwegeite-TRC is the sampled request tracer of one DDR5 channel controller, in
 
 <img src="runs/trc_place.png" width="220" alt="Placed layout: logic in the west, ring banks in two columns at the east edge under the M7 band, histogram macros below the north edge">
 
-The picture shows run P2 after detailed placement: logic (light blue), flops (dark blue), clock gates (red), macros (grey) and the reserved M7 band (yellow).
+The picture shows run P4 after detailed placement: logic (light blue), flops (dark blue), clock gates (red), macros (grey) and the reserved M7 band (yellow).
 
 ## Status
 
-The design is **not signed off**. The RTL, its testbench and the flow through detailed placement are in place, and the block meets functional setup timing at placement. The clock tree, routing, GDS, the full `signoff` run and both ECOs are still open. Figures below come from the runs named in `runs/`, on the RTL and flow of the commit that added them.
+The design is **not signed off**. The RTL, its testbench and the flow through detailed placement are in place, and the block meets functional setup timing at placement. The clock tree, routing, GDS, the full `signoff` run and both ECOs are still open. Figures below come from the runs named in `runs/`. P4 is the flow of commit 7cef093 rebuilt from a clean checkout.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| mc_clk setup at SS, placed, ideal clocks | slack >= -50 ps at placement, >= 0 at sign-off | +43.1 ps, TNS 0 (estimate: SRAM paths on typical-only views) | P2 |
-| grant-and-pop loop reserve for ECO 1 | 80 ps | 138.6 ps | P2 |
+| mc_clk setup at SS, placed, ideal clocks | slack >= -50 ps at placement, >= 0 at sign-off | +29.1 ps, TNS 0 (estimate: SRAM paths on typical-only views) | P4 |
+| grant-and-pop loop reserve for ECO 1 | 80 ps | 135.5 ps | P4 |
 | ring throughput | >= 4000 records per 1000 cycles | 4000 | bench `test=workload` |
 | sample flag latency | <= 4 cycles after accept | 3 cycles, every run | bench |
-| cells (placed, no taps) | about 50,000, `NUM_SLOTS` 8 to 16 | 51,274 at 12 slots, 48,562 at 11 | P2, P3 |
-| outline | 1.8:1, west and east long | core 127.224 x 228.960 um (1.80) | P2 |
-| utilization | 46% | 46% at floorplan, 47.5% placed | P2 |
-| SLVT share | <= 25% of cells | 5.0% | P2 |
-| M7 band | one third of the core width, east | blocked on M7, checked by `make check-floorplan` | P2 |
-| scan chains | 0 to 7 on mc_clk within 5%, 8 on cfg_clk | 1,177 or 1,178 flops each, chain 8 with 80; shift simulation passes | P2 |
+| cells (placed, no taps) | about 50,000, `NUM_SLOTS` 8 to 16 | 51,158 at 12 slots (P4); 51,274 at 12 and 48,562 at 11 in the slot-count comparison | P4, P2, P3 |
+| outline | 1.8:1, west and east long | core 127.224 x 228.960 um (1.80) | P4 |
+| utilization | 46% | 46% at floorplan, 47.4% placed | P4 |
+| SLVT share | <= 25% of cells | 5.0% | P4 |
+| M7 band | one third of the core width, east | 42.4 um of 127.2 um, blocked on M7, checked by `make check-floorplan` | P4 |
+| scan chains | 0 to 7 on mc_clk within 5%, 8 on cfg_clk | 1,177 or 1,178 flops each, chain 8 with 80; shift simulation passes | P4 |
 | RTL lines and branches covered | >= 90% | passes `signoff` coverage | bench |
 | mutants caught | 85% of 30, 70% of 20 in control | 27 of 30, 20 of 20 | bench |
 | hold at SS and FF | >= 0 with 8 ps uncertainty | not run yet | |
