@@ -176,16 +176,23 @@ synchronizer flops are left out of the chains.
 
    * - chains
      - clock
-     - length (planned)
-   * - 0 to 7
+     - length
+   * - 0, 2, 4, 6
      - ``mc_clk``
-     - about 1,000 flops each, balanced within 5%
+     - 1,177 flops, output inverted
+   * - 1, 3, 5, 7
+     - ``mc_clk``
+     - 1,178 flops
    * - 8
      - ``cfg_clk``
-     - about 200 flops
+     - 80 flops
 
-The lengths above are the plan's. The stitched lengths will be listed here
-once the chains are stitched on the placed design.
+These lengths are those of the stitched placed design (run P4). Chain 8 is
+shorter than the plan's estimate of about 200 because the ``cfg_clk`` domain
+holds only the register port's front end. Twelve flops stay out of the
+chains, which are the reset and data synchronizer flops. SDFHx1 has only an
+inverted output, so a chain with an odd number of inversions shifts its
+pattern out inverted.
 
 Hand-off views
 ==============

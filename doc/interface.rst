@@ -33,43 +33,43 @@ Ports
 All ``sch_``, ``ts_`` and ``irq_`` ports are synchronous to ``mc_clk``, and
 all ``cfg_`` ports to ``cfg_clk``. The two clocks are asynchronous.
 
-============== ===== ====== =========================================================
-Port           Dir   Width  Function
-============== ===== ====== =========================================================
-mc_clk         in    1      Controller clock, 1.0 GHz
-mc_rst_n       in    1      Controller-side reset, active low, asynchronous
-cfg_clk        in    1      Register port clock, 250 MHz
-cfg_rst_n      in    1      Register port reset, active low, asynchronous
-sch_acc_valid  in    1      Request accept
-sch_acc_addr   in    40     Request address
-sch_acc_tag    in    8      Request tag
-sch_acc_type   in    2      Request type, bit 0 is the direction (0 read, 1 write)
-sch_acc_src    in    6      Request source
-sch_acc_entry  in    5      Queue entry that the request will occupy (0 to 23)
-sch_cmd_valid  in    1      Command issue
-sch_cmd_op     in    3      Command code, see below
-sch_cmd_tag    in    8      Tag of the request that the command serves
-sch_cmd_bank   in    5      Bank of the command
-sch_rdc_valid  in    1      Read completion
-sch_rdc_tag    in    8      Tag of the completed read
-sch_wrc_valid  in    1      Write completion
-sch_wrc_tag    in    8      Tag of the completed write
-sch_cause      in    144    Wait cause of every queue entry, 3 bits each
-sch_sample_flag out  1      The request accepted three cycles earlier is sampled
-ts_time        in    48     Timestamp
-cfg_req        in    1      Register request, held until acknowledged
-cfg_write      in    1      1 for a write
-cfg_addr       in    12     Word address
-cfg_wdata      in    32     Write data
-cfg_ack        out   1      Register acknowledge, one ``cfg_clk`` cycle
-cfg_err        out   1      Error answer, valid with ``cfg_ack``
-cfg_rdata      out   32     Read data, valid with ``cfg_ack``
-irq_ring       out   1      Ring interrupt, level
-scan_en        in    1      Scan shift enable, 0 in functional operation
-scan_mode      in    1      Scan mode, 0 in functional operation
-scan_in        in    9      Scan chain inputs
-scan_out       out   9      Scan chain outputs
-============== ===== ====== =========================================================
+=============== === ===== ======================================================
+Port            Dir Width Function
+=============== === ===== ======================================================
+mc_clk          in  1     Controller clock, 1.0 GHz
+mc_rst_n        in  1     Controller-side reset, active low, asynchronous
+cfg_clk         in  1     Register port clock, 250 MHz
+cfg_rst_n       in  1     Register port reset, active low, asynchronous
+sch_acc_valid   in  1     Request accept
+sch_acc_addr    in  40    Request address
+sch_acc_tag     in  8     Request tag
+sch_acc_type    in  2     Request type, bit 0 is the direction (0 read, 1 write)
+sch_acc_src     in  6     Request source
+sch_acc_entry   in  5     Queue entry that the request will occupy (0 to 23)
+sch_cmd_valid   in  1     Command issue
+sch_cmd_op      in  3     Command code, see below
+sch_cmd_tag     in  8     Tag of the request that the command serves
+sch_cmd_bank    in  5     Bank of the command
+sch_rdc_valid   in  1     Read completion
+sch_rdc_tag     in  8     Tag of the completed read
+sch_wrc_valid   in  1     Write completion
+sch_wrc_tag     in  8     Tag of the completed write
+sch_cause       in  144   Wait cause of every queue entry, 3 bits each
+sch_sample_flag out 1     The request accepted three cycles earlier is sampled
+ts_time         in  48    Timestamp
+cfg_req         in  1     Register request, held until acknowledged
+cfg_write       in  1     1 for a write
+cfg_addr        in  12    Word address
+cfg_wdata       in  32    Write data
+cfg_ack         out 1     Register acknowledge, one ``cfg_clk`` cycle
+cfg_err         out 1     Error answer, valid with ``cfg_ack``
+cfg_rdata       out 32    Read data, valid with ``cfg_ack``
+irq_ring        out 1     Ring interrupt, level
+scan_en         in  1     Scan shift enable, 0 in functional operation
+scan_mode       in  1     Scan mode, 0 in functional operation
+scan_in         in  9     Scan chain inputs
+scan_out        out 9     Scan chain outputs
+=============== === ===== ======================================================
 
 Bits ``sch_cause[3e+2:3e]`` give the cause of read queue entry ``e`` and
 ``sch_cause[72+3e+2:72+3e]`` that of write queue entry ``e``, for ``e`` from
@@ -215,45 +215,45 @@ Records
 
 Every record has an 8-bit header.
 
-====== ======= =========================================
-Bits   Field   Meaning
-====== ======= =========================================
-63:61  kind    0 ACCEPT_A, 1 ACCEPT_B, 2 STEP, 3 CAUSE, 4 FINAL
-60:57  slot    Slot number
-56     loss    Records of this slot were lost before this one
-====== ======= =========================================
+===== ===== ================================================
+Bits  Field Meaning
+===== ===== ================================================
+63:61 kind  0 ACCEPT_A, 1 ACCEPT_B, 2 STEP, 3 CAUSE, 4 FINAL
+60:57 slot  Slot number
+56    loss  Records of this slot were lost before this one
+===== ===== ================================================
 
 The payload, bits 55 to 0, by kind:
 
-========= ======= ===========================================================
-Kind      Bits    Field
-========= ======= ===========================================================
-ACCEPT_A  55:40   ``ts_time[15:0]`` of the accept
-          39:0    address
-ACCEPT_B  55:24   ``ts_time[47:16]`` of the accept
-          23:16   tag
-          15:14   type
-          13:8    source
-          7:3     queue entry
-          2:0     0
-STEP      55:40   ``ts_time[15:0]`` of the command
-          39:32   tag
-          31:29   command code
-          28:24   bank
-          23:4    command cycle minus accept cycle, saturating at 2^20 - 1
-          3:0     0
-CAUSE     55:40   ``ts_time[15:0]`` of the cycle with the new code
-          39:32   tag
-          31:29   old code
-          28:26   new code
-          25:10   length of the old run
-          9:0     0
-FINAL     55:40   ``ts_time[15:0]`` of the completion
-          39:37   code of the last run
-          36:21   length of the last run
-          20      direction, 0 read, 1 write
-          19:0    latency, saturating at 2^20 - 1
-========= ======= ===========================================================
+======== ===== ========================================================
+Kind     Bits  Field
+======== ===== ========================================================
+ACCEPT_A 55:40 ``ts_time[15:0]`` of the accept
+         39:0  address
+ACCEPT_B 55:24 ``ts_time[47:16]`` of the accept
+         23:16 tag
+         15:14 type
+         13:8  source
+         7:3   queue entry
+         2:0   0
+STEP     55:40 ``ts_time[15:0]`` of the command
+         39:32 tag
+         31:29 command code
+         28:24 bank
+         23:4  command cycle minus accept cycle, saturating at 2^20 - 1
+         3:0   0
+CAUSE    55:40 ``ts_time[15:0]`` of the cycle with the new code
+         39:32 tag
+         31:29 old code
+         28:26 new code
+         25:10 length of the old run
+         9:0   0
+FINAL    55:40 ``ts_time[15:0]`` of the completion
+         39:37 code of the last run
+         36:21 length of the last run
+         20    direction, 0 read, 1 write
+         19:0  latency, saturating at 2^20 - 1
+======== ===== ========================================================
 
 ACCEPT_A and ACCEPT_B together carry the whole 48-bit accept time.
 
@@ -380,43 +380,43 @@ Register map
 Addresses are word addresses. RW registers read back what was written. RO
 registers answer writes with ``cfg_err``. Values not listed reset to 0.
 
-======= ================== ==== ===================================================
-Address Name               Type Fields
-======= ================== ==== ===================================================
-0x000   ID                 RO   32'h5452_4301
-0x001   INFO               RO   [7:0] NUM_SLOTS, [15:8] rings (4), [31:16] ring depth (512)
-0x002   CTRL               RW   [0] CNT_EN
-0x003   CMD                WO   [0] FLUSH, [1] SNAPSHOT, [2] SNAPSHOT_CLEAR,
-                                [3] HIST_CLEAR_RD, [4] HIST_CLEAR_WR, [5] STAT_CLEAR,
-                                [11:8] RING_DISCARD; reads as 0
-0x004   IRQ_EN             RW   [3:0] ring interrupt enables
-0x005   RING_WMARK         RW   [9:0] watermark, reset value 256
-0x006   IRQ_STATUS         RO   [3:0] ring fill at or above RING_WMARK
-0x008   SLOT_BUSY          RO   [NUM_SLOTS-1:0] busy slots
-0x009   NOSLOT_COUNT       RO   picks that found no free slot, saturating
-0x00A   SAMPLED_COUNT      RO   sampled requests, wrapping
-0x010   FILT_CTRL          RW   [0] SAMPLE_EN, [1] MATCH_EN, [2] RANDOM_EN, [7:4] TYPE_EN
-0x011   FILT_ADDR_MATCH_LO RW   ADDR_MATCH[31:0]
-0x012   FILT_ADDR_MATCH_HI RW   [7:0] ADDR_MATCH[39:32]
-0x013   FILT_ADDR_MASK_LO  RW   ADDR_MASK[31:0]
-0x014   FILT_ADDR_MASK_HI  RW   [7:0] ADDR_MASK[39:32]
-0x015   FILT_SRC           RW   [5:0] SRC_MATCH, [13:8] SRC_MASK
-0x016   FILT_INTERVAL      RW   [15:0] INTV_BASE, [31:16] INTV_MASK
-0x017   FILT_SEED          RW   LFSR_SEED
-0x020+s SLOT_LOSS[s]       RO   records lost by slot s (s from 0 to 15), saturating; 0 for s >= NUM_SLOTS
-0x040+4r RING_FILL[r]      RO   [9:0] fill of ring r
-0x041+4r RING_DATA_LO[r]   RO   oldest record [31:0], removes it
-0x042+4r RING_DATA_HI[r]   RO   hold register [63:32]
-0x080+2i CNT_SNAP_LO[i]    RO   snapshot of counter i = 8d + k, [31:0]
-0x081+2i CNT_SNAP_HI[i]    RO   hold register [47:32]
-0x0A0   CYCLE_SNAP_LO      RO   snapshot of the cycle counter, [31:0]
-0x0A1   CYCLE_SNAP_HI      RO   hold register [47:32]
-0x0A4+r RING_WRITES_SNAP[r] RO  snapshot of ring r's write counter
-0x100+2b HIST_RD_LO[b]     RO   read histogram bin b, [31:0]
-0x101+2b HIST_RD_HI[b]     RO   hold register [63:32]
-0x200+2b HIST_WR_LO[b]     RO   write histogram bin b, [31:0]
-0x201+2b HIST_WR_HI[b]     RO   hold register [63:32]
-======= ================== ==== ===================================================
+======== =================== ==== =========================================================================
+Address  Name                Type Fields
+======== =================== ==== =========================================================================
+0x000    ID                  RO   32'h5452_4301
+0x001    INFO                RO   [7:0] NUM_SLOTS, [15:8] rings (4), [31:16] ring depth (512)
+0x002    CTRL                RW   [0] CNT_EN
+0x003    CMD                 WO   [0] FLUSH, [1] SNAPSHOT, [2] SNAPSHOT_CLEAR,
+                                  [3] HIST_CLEAR_RD, [4] HIST_CLEAR_WR, [5] STAT_CLEAR,
+                                  [11:8] RING_DISCARD; reads as 0
+0x004    IRQ_EN              RW   [3:0] ring interrupt enables
+0x005    RING_WMARK          RW   [9:0] watermark, reset value 256
+0x006    IRQ_STATUS          RO   [3:0] ring fill at or above RING_WMARK
+0x008    SLOT_BUSY           RO   [NUM_SLOTS-1:0] busy slots
+0x009    NOSLOT_COUNT        RO   picks that found no free slot, saturating
+0x00A    SAMPLED_COUNT       RO   sampled requests, wrapping
+0x010    FILT_CTRL           RW   [0] SAMPLE_EN, [1] MATCH_EN, [2] RANDOM_EN, [7:4] TYPE_EN
+0x011    FILT_ADDR_MATCH_LO  RW   ADDR_MATCH[31:0]
+0x012    FILT_ADDR_MATCH_HI  RW   [7:0] ADDR_MATCH[39:32]
+0x013    FILT_ADDR_MASK_LO   RW   ADDR_MASK[31:0]
+0x014    FILT_ADDR_MASK_HI   RW   [7:0] ADDR_MASK[39:32]
+0x015    FILT_SRC            RW   [5:0] SRC_MATCH, [13:8] SRC_MASK
+0x016    FILT_INTERVAL       RW   [15:0] INTV_BASE, [31:16] INTV_MASK
+0x017    FILT_SEED           RW   LFSR_SEED
+0x020+s  SLOT_LOSS[s]        RO   records lost by slot s (s from 0 to 15), saturating; 0 for s >= NUM_SLOTS
+0x040+4r RING_FILL[r]        RO   [9:0] fill of ring r
+0x041+4r RING_DATA_LO[r]     RO   oldest record [31:0], removes it
+0x042+4r RING_DATA_HI[r]     RO   hold register [63:32]
+0x080+2i CNT_SNAP_LO[i]      RO   snapshot of counter i = 8d + k, [31:0]
+0x081+2i CNT_SNAP_HI[i]      RO   hold register [47:32]
+0x0A0    CYCLE_SNAP_LO       RO   snapshot of the cycle counter, [31:0]
+0x0A1    CYCLE_SNAP_HI       RO   hold register [47:32]
+0x0A4+r  RING_WRITES_SNAP[r] RO   snapshot of ring r's write counter
+0x100+2b HIST_RD_LO[b]       RO   read histogram bin b, [31:0]
+0x101+2b HIST_RD_HI[b]       RO   hold register [63:32]
+0x200+2b HIST_WR_LO[b]       RO   write histogram bin b, [31:0]
+0x201+2b HIST_WR_HI[b]       RO   hold register [63:32]
+======== =================== ==== =========================================================================
 
 ``RING_DATA_HI``, ``CNT_SNAP_HI``, ``CYCLE_SNAP_HI``, ``HIST_RD_HI`` and
 ``HIST_WR_HI`` all return the upper bits of the one hold register.

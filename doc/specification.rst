@@ -327,7 +327,9 @@ Clock gating and scan
 
 Clock gates (``trc_icg``, ICGx1 with SE tied to ``scan_en``) cover:
 
-- each slot,
+- each slot, and each entry of each slot queue (the gate is the entry's
+  write enable),
+- the filter's settings, its LFSR and interval, and its accept copy,
 - each ring's staging and pointer registers,
 - each histogram pipeline,
 - the register writes,

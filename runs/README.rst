@@ -33,7 +33,7 @@ their typical-only views and is an estimate.
      - not run
      - not run
      - not counted
-     - :doc:`p1_trial_placement`
+     - P1: first placement of the full RTL
    * - P2
      - 12
      - detailed placement
@@ -45,7 +45,7 @@ their typical-only views and is an estimate.
      - not run
      - not run
      - 7,506
-     - :doc:`p2_slot_count`
+     - P2 and P3: slot count from placed cell counts
    * - P3
      - 11
      - detailed placement
@@ -57,7 +57,7 @@ their typical-only views and is an estimate.
      - not run
      - not run
      - 7,137
-     - :doc:`p2_slot_count`
+     - P2 and P3: slot count from placed cell counts
 
    * - P4
      - 12
@@ -70,7 +70,7 @@ their typical-only views and is an estimate.
      - not run
      - not run
      - 7,490
-     - :doc:`p4_committed_flow`
+     - P4: placement from a clean checkout
 
 P2 and P3 were placed by the flow as it stood just before commit 7cef093.
 P4 is the same flow as committed there, rebuilt from a clean checkout by the
