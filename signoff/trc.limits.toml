@@ -85,3 +85,9 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_ring_records_per_kcycle"
 min = 4000
+
+# OUTLINE
+[[goal]]
+figure = "die_area_um2"         # die 129.33 x 231.12 um: 46% utilization at 1.8:1, fixed at RTL freeze
+min = 29800
+max = 29900

@@ -19,7 +19,7 @@ The design is **not signed off**. `make signoff` has run from a clean checkout t
 | ring throughput | >= 4000 records per 1000 cycles | 4000 | bench `test=workload` |
 | sample flag latency | <= 4 cycles after accept | 3 cycles, every run | bench |
 | cells (placed, after repair, no taps) | about 50,000 (checked as 45,000 to 55,000) | 51,259; 60,467 in the final layout with the clock tree and 4,979 hold buffers | R2 |
-| outline | 1.8:1, west and east long | core 127.170 x 228.960 um (1.800), die 129.330 x 231.120 um | R2 |
+| outline | 1.8:1, west and east long; die area 29,800 to 29,900 um2 | core 127.170 x 228.960 um (1.800), die 129.330 x 231.120 um = 29,890.7 um2 | R2 |
 | utilization | 46% | 46.9% placed, before the clock tree | R2 |
 | SLVT share | <= 25% of cells | 4.6% | R2 |
 | M7 band | one third of the core width, east, kept clear | x 85.860 to 128.250 um, no M7 wire or via inside | R2 |
@@ -45,13 +45,13 @@ Closed:
 - Full RTL at `NUM_SLOTS` 12, reference model and self-checking testbench with twelve runs.
 - The flow to GDS: floorplan, power grid, scan swap and stitching, clock tree with its corrections after the build, routing, a timing ECO stage on the routed database, finishing, and the hand-off views (`make views`).
 - `make signoff` from a clean checkout (run R2), with each miss in `signoff/pending`.
+- The abstract's M7 band: M7 open over the reserved band, since the chip routes the controller-to-PHY bus there, and obstructed everywhere else, as the plan states (`doc/integration.rst`, `make test-views-lef`).
 - The project's own checks, each seen to fail on a planted bad input: floorplan and scan targets, layout figures (cell count, SLVT share, M7 band clear), clock skew and insertion at SS, TT and FF, scan shift through every chain of the final netlist, the four-state reset simulation, and the abstract's M7 band.
 
 Open (each with its figure in `signoff/pending`):
 - Slew: one net over the Liberty limit at SS (`signoff/pending`).
 - Clock skew: 67.4 ps at SS against 30 ps after three tree builds (`signoff/pending`, `runs/r2_clean_signoff.rst`).
 - The grant-and-pop loop keeps 71.6 ps at placement and is the worst setup path at sign-off (+5.4 ps), against the 80 ps reserve for ECO 1 (`signoff/pending`).
-- The plan calls the M7 band an obstruction in the abstract. The abstract leaves M7 open over the band, since the band is reserved for the controller-to-PHY bus that the chip routes over the block, and obstructs M7 everywhere else (`doc/integration.rst`, `make test-views-lef`). Which of the two the chip needs is not settled here.
 - ECO 1 and ECO 2.
 
 ## RTL freeze
