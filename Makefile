@@ -202,3 +202,4 @@ include scripts/checks.mk
 
 # HAND-OFF VIEWS
 include scripts/views.mk
+include scripts/eco.mk

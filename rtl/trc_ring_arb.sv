@@ -47,45 +47,40 @@ module trc_ring_arb
   );
 
   // ROUND ROBIN
+  // The next pointer comes from prefix ORs of the requests, not from the
+  // grant, so that the grant's fan-out into the crossbar and the slot pops
+  // stays off the pointer path. It equals the slots after the granted one.
   logic [NUM_SLOTS-1:0] req_above;
-  logic [NUM_SLOTS-1:0] first_above;
-  logic [NUM_SLOTS-1:0] first_any;
-  logic [NUM_SLOTS-1:0] granted_below;
+  logic [NUM_SLOTS-1:0] before_above;   // a request above the pointer in a lower slot
+  logic [NUM_SLOTS-1:0] before_any;     // a request in a lower slot
+  logic                 any_above;
+  logic [NUM_SLOTS-1:0] above_next;
 
   assign req_above = req & above;
+  assign any_above = |req_above;
 
   always_comb begin
-    logic seen_above;
-    logic seen_any;
-    seen_above = 1'b0;
-    seen_any = 1'b0;
     for (int s = 0; s < NUM_SLOTS; s++) begin
-      first_above[s] = req_above[s] & ~seen_above;
-      first_any[s] = req[s] & ~seen_any;
-      seen_above = seen_above | req_above[s];
-      seen_any = seen_any | req[s];
+      before_above[s] = 1'b0;
+      before_any[s] = 1'b0;
+      for (int t = 0; t < s; t++) begin
+        before_above[s] = before_above[s] | req_above[t];
+        before_any[s] = before_any[s] | req[t];
+      end
     end
   end
 
   // A request always wins a grant unless the ring is full, so the push is
   // taken from the requests directly and not through the grant.
-  assign grant = full ? '0 : ((|req_above) ? first_above : first_any);
+  assign grant = full ? '0 : (any_above ? (req_above & ~before_above) : (req & ~before_any));
   assign push = ~full & (|req);
-
-  always_comb begin
-    logic seen;
-    seen = 1'b0;
-    for (int s = 0; s < NUM_SLOTS; s++) begin
-      granted_below[s] = seen;
-      seen = seen | grant[s];
-    end
-  end
+  assign above_next = any_above ? before_above : before_any;
 
   always_ff @(posedge arb_clk) begin
     if (rst) begin
       above <= '0;
     end else if (push) begin
-      above <= granted_below;
+      above <= above_next;
     end
   end
 
