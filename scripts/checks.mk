@@ -116,7 +116,7 @@ test-clock-skew:
 		> $(CLOCK_CASES)/late_clock.log 2>&1; then echo "The check passed a flop behind ten buffers"; exit 1; fi
 	flop=$$(sed -n 's/^Late clock: //p' $(CLOCK_CASES)/late_clock_plant.log); \
 		[ -n "$$flop" ] && grep -F "  latest " $(CLOCK_CASES)/late_clock.log | grep -F "$$flop/CLK"
-	grep -E '^FAIL skew/mc_clk/tt: spread [0-9.]+ ps over all [0-9]+ sinks, target 30 ps' $(CLOCK_CASES)/late_clock.log
+	grep -E '^FAIL skew/mc_clk/tt: worst branch [^ ]+, spread [0-9.]+ ps over [0-9]+ sinks, target 30 ps' $(CLOCK_CASES)/late_clock.log
 	grep -E '^FAIL insertion/mc_clk/tt: latest sink [0-9.]+ ps, target 300 ps' $(CLOCK_CASES)/late_clock.log
 	@echo "CLOCK SKEW TEST PASS: the check fails on a flop clocked late and names it"
 
