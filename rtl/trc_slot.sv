@@ -88,7 +88,7 @@ module trc_slot
   logic [63:0]              queue [QUEUE_DEPTH];
   logic [QUEUE_DEPTH-1:0]   read_hot;        // one-hot read pointer
   logic [QUEUE_DEPTH-1:0]   write_hot;       // one-hot write pointer
-  logic [2:0]               count;
+  logic [QUEUE_DEPTH-1:0]   level;           // records queued, thermometer coded: bit k set above k records
   logic                     head_valid;
   logic [NUM_RINGS-1:0]     ring_req;
   logic                     loss_pending;    // loss flag for the next written record
@@ -263,8 +263,8 @@ module trc_slot
   logic        drop1;
   logic        pop;
 
-  assign room0 = (count != 3'd4);
-  assign room1 = (count < 3'd3);
+  assign room0 = ~level[QUEUE_DEPTH-1];
+  assign room1 = ~level[QUEUE_DEPTH-2];
   assign final_write = final_wait & room0;
   assign write0 = cause_record | step | final_write;
   assign write1 = cause_record & step;
@@ -313,16 +313,18 @@ module trc_slot
 
   // QUEUE POINTERS
   // The pop comes late in the cycle, so it only selects between values that
-  // are ready without it.
-  logic [2:0] filled;          // records in the queue after the writes, before the pop
+  // are ready without it. The level is thermometer coded, so that the pop is
+  // a shift of the level after the writes and not a subtraction.
+  logic [QUEUE_DEPTH-1:0] filled;   // level after the writes, before the pop
   logic       left_many;
   logic       left_one;
   logic       left_any;        // a record left after the pop
   logic       final_next;
 
-  assign filled = count + 3'(put0) + 3'(put1);
-  assign left_many = (filled > 3'd1);
-  assign left_one = (filled == 3'd1);
+  // A second write comes only with a first.
+  assign filled = put1 ? {level[QUEUE_DEPTH-3:0], 2'b11} : (put0 ? {level[QUEUE_DEPTH-2:0], 1'b1} : level);
+  assign left_many = filled[1];
+  assign left_one = filled[0] & ~filled[1];
   assign left_any = left_many | (left_one & ~pop);
   assign final_next = (final_wait & ~final_write) | complete;
 
@@ -330,14 +332,14 @@ module trc_slot
     if (rst | flush) begin
       read_hot <= 4'b0001;
       write_hot <= 4'b0001;
-      count <= '0;
+      level <= '0;
       head_valid <= 1'b0;
       ring_req <= '0;
       final_wait <= 1'b0;
     end else if (loaded) begin
       read_hot <= 4'b0001;
       write_hot <= 4'b0100;
-      count <= 3'd2;
+      level <= 4'b0011;
       head_valid <= 1'b1;
       for (int r = 0; r < NUM_RINGS; r++) begin
         ring_req[r] <= (bind_ring == RING_BITS'(r));
@@ -349,7 +351,7 @@ module trc_slot
       end else if (put0) begin
         write_hot <= write_next;
       end
-      count <= pop ? (filled - 3'd1) : filled;
+      level <= pop ? {1'b0, filled[QUEUE_DEPTH-1:1]} : filled;
       head_valid <= left_any;
       // Only the bound ring grants, so its own grant stands for the pop.
       for (int r = 0; r < NUM_RINGS; r++) begin
@@ -365,7 +367,7 @@ module trc_slot
   // a flush frees flags its next record, even when nothing was removed.
   logic [2:0] held;
 
-  assign held = filled + 3'(final_next);
+  assign held = 3'(filled[0]) + 3'(filled[1]) + 3'(filled[2]) + 3'(filled[3]) + 3'(final_next);
 
   always_ff @(posedge slot_clk) begin
     if (rst) begin
@@ -434,10 +436,10 @@ module trc_slot
 
   // CHECKS
   assert property (@(posedge clk) disable iff (rst) !(load && busy));
-  assert property (@(posedge clk) disable iff (rst) count <= 3'd4);
+  assert property (@(posedge clk) disable iff (rst) (level & (level + 1'b1)) == '0);
   assert property (@(posedge clk) disable iff (rst) !(pop && !head_valid));
   assert property (@(posedge clk) disable iff (rst) (grant & (grant - 1'b1)) == '0);
-  assert property (@(posedge clk) disable iff (rst) head_valid == (count != '0));
+  assert property (@(posedge clk) disable iff (rst) head_valid == level[0]);
   assert property (@(posedge clk) disable iff (rst) (grant & ~ring_req) == '0);
 
 endmodule

@@ -56,10 +56,14 @@ puts [format "FIGURE utilization_pct %.1f" [expr {100.0 * ($cell_area + $tap_are
 # TIMING
 puts [format "FIGURE setup_wns_ps %.1f" [expr {1e12 * [sta::worst_slack_cmd max]}]]
 puts [format "FIGURE setup_tns_ps %.1f" [expr {1e12 * [sta::total_negative_slack_cmd max]}]]
-set loop_pins [get_pins -hierarchical {g_slot*read_hot*/D g_slot*count*/D g_ring*u_arb.above*/D}]
-if {[llength $loop_pins] == 0} {
-  puts "ERROR: no grant-and-pop loop registers found"
-  exit 1
+set loop_pins {}
+foreach pattern {g_slot*read_hot*/D g_slot*level*/D g_ring*u_arb.above*/D} {
+  set pins [get_pins -hierarchical $pattern]
+  if {![llength $pins]} {
+    puts "ERROR: no grant-and-pop loop registers match $pattern"
+    exit 1
+  }
+  lappend loop_pins {*}$pins
 }
 set loop_slack 1e9
 foreach pin $loop_pins {
