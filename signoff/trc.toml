@@ -64,3 +64,12 @@ reason = "transfer held in the cfg_clk domain while the request is up, taken by 
 scheme = "qualified"
 from = ["u_cfg_port.answer_err", "u_cfg_port.answer_rdata"]
 reason = "answer held in the mc_clk domain while the acknowledge is up, taken by cfg_clk after the synchronized acknowledge"
+
+# LONG RUNS
+# Counter carries need millions of cycles, and the slot loss limit a preset that binds into the RTL, so their
+# bench stays out of the netlist simulations.
+[[extra_bench]]
+top = "trc_long_tb"
+files = ["model/trc_model.sv", "tb/trc_bus.sv", "tb/trc_bench_pkg.sv", "tb/trc_long_tb.sv"]
+plusargs = ["+test=counter_carry", "+test=hist_carry", "+test=loss_saturation"]
+timescale = "1ns/1ps"

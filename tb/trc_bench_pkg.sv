@@ -1886,6 +1886,75 @@ package trc_bench_pkg;
       end
     endtask
 
+    // Round robin across a slot bound elsewhere. Slots 0, 1 and 3 end up on
+    // ring 1 and slot 2 on ring 2: all twelve slots are taken in order, slots
+    // 0, 5 and 9 are freed, slot 0 is taken again by a filler that leaves ring
+    // 1 full with slot 0 granted last, slot 5 goes to ring 0, slot 3 is freed
+    // and taken again by ring 1, and slot 1 issues a STEP. After slot 0 the
+    // arbiter must grant slot 1, then slot 3.
+    task round_robin_gap();
+      tb_request held[NUM_SLOTS];
+      tb_request late[2];
+      longint t0;
+      int fill;
+      int first;
+      int waiting[NUM_SLOTS];
+      int order[$];
+      string seen;
+      string wanted;
+
+      t0 = cyc + 4;
+      for (int s = 0; s < NUM_SLOTS; s++)
+        held[s] = new_exact(t0 + s, 2'b00, 8'(free_tag(128, 255)), 5'(24 + s % 8), region_base[1] | 40'(s), 6'(s));
+      plan_done(held[0], t0 + 40);
+      plan_done(held[5], t0 + 41);
+      plan_done(held[9], t0 + 42);
+      wait_cycles(80);
+
+      ring_fill(1, fill);
+      void'(plan_filler(cyc + 4, RING_DEPTH - fill + 2, 2, region_base[2] | 40'h5A));
+      wait_cycles(2 * (RING_DEPTH - fill) + 40);
+      expect_fill(1, RING_DEPTH);
+      sb.ring_full(1, xfer_ack_cycle);
+
+      late[0] = new_exact(cyc + 4, 2'b00, 8'(free_tag(128, 255)), 5'd30, region_base[1] | 40'h40, 6'h20);
+      wait_cycles(12);
+      plan_done(held[3], cyc + 4);
+      wait_cycles(24);
+      late[1] = new_exact(cyc + 4, 2'b00, 8'(free_tag(128, 255)), 5'd31, region_base[1] | 40'h41, 6'h21);
+      wait_cycles(12);
+      plan_command(held[1], cyc + 4, 3'd0, 5'd7);
+      wait_cycles(24);
+      reg_expect(A_SLOT_BUSY, ALL_SLOTS & ~32'h200, "SLOT_BUSY before the contest across slot 2");
+
+      first = sb.order_slot[1].size() + RING_DEPTH;
+      drain_ring(1);
+      foreach (waiting[s])
+        waiting[s] = 0;
+      waiting[0] = 2;
+      waiting[1] = 1;
+      waiting[3] = 2;
+      round_robin_order(0, waiting, order);
+      seen = "";
+      wanted = "";
+      for (int i = first; i < sb.order_slot[1].size(); i++)
+        seen = {seen, $sformatf(" %0d", sb.order_slot[1][i])};
+      foreach (order[i])
+        wanted = {wanted, $sformatf(" %0d", order[i])};
+      counted();
+      if (seen != wanted)
+        fail($sformatf("ring 1: slots granted after the fill:%s, expected round-robin order:%s", seen, wanted));
+
+      t0 = cyc + 4;
+      foreach (held[s])
+        if (s != 0 && s != 5 && s != 9 && s != 3)
+          plan_done(held[s], t0 + s);
+      plan_done(late[0], t0 + 20);
+      plan_done(late[1], t0 + 21);
+      settle();
+      quiet_check();
+    endtask
+
     // ACCEPT FIELDS
     function void check_field(string what, string field, logic [63:0] rec, logic [63:0] value,
                               logic [63:0] expected);
@@ -2009,6 +2078,7 @@ package trc_bench_pkg;
       quiet_check();
 
       round_robin_contest();
+      round_robin_gap();
 
       // watermark and interrupt at known fills
       target[0] = 40;
@@ -2829,7 +2899,41 @@ package trc_bench_pkg;
       traffic_on = 1;
       wait_cycles(300);
       settle();
+      cut_histogram_reads();
       quiet_check();
+    endtask
+
+    // CFG_CLK RESET DURING A LONG ACCESS
+    // A histogram read takes the read port only in a cycle without a
+    // completion of its direction, so a run of 31 completions keeps it
+    // executing on the mc_clk side for several cfg_clk cycles. cfg_rst_n is
+    // asserted in each cfg_clk cycle of such a read, and the first transfer
+    // after the release must be answered normally.
+    task cut_histogram_reads();
+      outcomes[0] = 0;
+      for (int offset = 0; offset < 12; offset++) begin
+        logic [31:0] value;
+        bit error;
+        bit aborted;
+        plan_latency_burst(cyc + 4, 31, 1, 0, 5);
+        wait_cycles(12);
+        cfg_no_gap = 1;
+        arm_cfg_reset(offset, 4, 1);
+        cfg_transfer(0, A_HIST_RD + 12'(2 * 5), 0, value, error, aborted);
+        outcomes[0] += aborted;
+        while (cfg_pulse_busy)
+          @(posedge bus.cfg_clk);
+        wait_cfg_out_of_reset();
+        cfg_no_gap = 1;
+        reg_expect(A_WMARK, wmark_value, "RING_WMARK in the first transfer after a histogram read cut by cfg_rst_n");
+        wait_cycles(40);
+      end
+      $display("histogram reads under cfg_rst_n: %0d of 12 cut", outcomes[0]);
+      counted();
+      if (outcomes[0] == 0 || outcomes[0] == 12)
+        fail("bench: the histogram read sweep did not reach both outcomes");
+      settle();
+      check_bin(0, 5);
     endtask
 
     // RANDOM
