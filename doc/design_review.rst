@@ -7,7 +7,10 @@ it and were given only the statement of work and the plan. They worked
 concrete cases through it and reported only faults that they could show. The
 fourteen findings DR-1 to DR-14 came from that round. A second reading of the
 fixed plan added six cases, R2-1 to R2-6. The design specification and the
-interface specification carry every fix.
+interface specification carry every fix. The ring arbiter change made after
+the RTL freeze, which takes the next pointer from the requests instead of the
+grant, was read against the statement of work and both specifications in cases
+RA-1 to RA-10.
 
 Each row gives the failing case, its severity, the fix (or why there is none)
 and the test or run that covers it. Tests are runs of the
@@ -247,3 +250,132 @@ its description says what it must show.
      - Sign-off ``slack`` and ``clocks`` on the routed design: port paths at
        every corner against the mean arrival, input hold at FF, and the port
        registers within the allowed distance of the mean (runs R1 and R2).
+   * - RA-1
+     - The pointer is now loaded from prefix ORs of the requests and no
+       longer follows the grant. ECO 1 puts FINAL records first on a ring
+       over three-quarters full. Take ring 0 at fill 400 with the last grant
+       to slot 1, slots 2 and 3 waiting with STEP heads and slot 5 with its
+       FINAL. ECO 1 grants slot 5, but if it narrows only the grant, the
+       pointer loads slots 3 to 11 as though slot 2 had won. The next grant
+       goes to slot 3, where the round robin after slot 5 gives slot 2.
+     - moderate
+     - None in the base, where the grant and the pointer see one request
+       vector. ECO 1 must narrow the requests in front of the prefix ORs, so
+       that the grant and the pointer still see the same vector. The ECO's
+       equivalence proof compares the netlist with the patched RTL and cannot
+       find a wrong patch.
+     - *planned* in the ECO 1 testbench: this case, read back as slots 5, 2
+       and 3. The scoreboard's order check judges a grant only where another
+       slot has waited at least 32 cycles, so it will not see this case.
+   * - RA-2
+     - Several slots wait with the pointer in the middle. After a grant to
+       slot 4 the pointer holds slots 5 to 11, and slots 2, 7 and 9 wait. The
+       prefix OR of the requests above the pointer is set for slots 8 to 11,
+       so slot 7 is granted and the pointer loads slots 8 to 11, as the old
+       pointer taken from the grant did. Where slot g is the first waiting
+       slot above the pointer, or the lowest waiting slot where none is
+       above, the prefix OR is set exactly for the slots above g. The new
+       module therefore grants and loads as the old one for every request
+       vector and every pointer value.
+     - none
+     - None needed.
+     - ``test=rings``: three slots wait on each full ring and every read lets
+       one grant through. The order read back is compared with the
+       round-robin order, with the last grant at each slot of the ring. The
+       scoreboard's order check in every run.
+   * - RA-3
+     - The pointer wraps. After a grant to slot 8 neither slot 0 nor slot 4
+       is above the pointer (slots 9 to 11), so the grant and the pointer come
+       from the prefix OR of all requests. Slot 0 is granted and the pointer
+       holds slots 1 to 11. A grant to slot 11 leaves the prefix OR empty, so
+       the next search starts at slot 0.
+     - none
+     - None needed.
+     - ``test=rings``: ring 0 (slots 0, 4 and 8) wraps after slot 8, and
+       ring 3 (slots 3, 7 and 11) after slot 11.
+   * - RA-4
+     - One slot waits. Slot 6 alone is granted whether it is above the
+       pointer or not, and the pointer then holds slots 7 to 11. In the next
+       cycle slot 6 still waits alone with the second record of its ACCEPT
+       pair. It is below the pointer and wins as the lowest waiting slot, so
+       a lone slot is granted in every cycle.
+     - none
+     - None needed.
+     - The ACCEPT pair of every sampled request in every run. ``test=slots``
+       and ``test=rings`` fill ring 0 from a lone slot to 511 and 512
+       records.
+   * - RA-5
+     - No slot waits. The grant and the push are 0 and the pointer is kept.
+       Once the staging register is empty the arbiter's clock gate closes.
+       The pointer is loaded only with a push, which needs a request, and
+       every request opens the gate, so no load is lost. Take ring 0 idle
+       after a grant to slot 4 until its gate closes, then CAUSE records of
+       slots 0 and 8 in one cycle. Slot 8 is granted first.
+     - none
+     - None needed.
+     - *planned* in ``test=rings``: this case, with the record of slot 8 read
+       before that of slot 0. The order check judges a grant only where
+       another slot has waited at least 32 cycles, so no run judges a contest
+       that starts on an idle ring.
+   * - RA-6
+     - The ring is full. At fill 512 nothing is granted or pushed, and the
+       pointer is held although the prefix ORs still name a winner. A read
+       brings the fill to 511 for one cycle, one grant follows from the held
+       pointer, and the fill is 512 again. A pointer loaded without a push
+       would skip the slot that was due after the read.
+     - none
+     - None needed.
+     - ``test=rings``: the round-robin order of RA-2, in which every grant
+       follows a read of a full ring, and the DR-2 case at fill 511.
+   * - RA-7
+     - Reset. The reset opens the arbiter's clock gate and clears the
+       pointer, so the search starts at slot 0. In the cycle in which the
+       reset takes hold a slot can still be granted, but the slot, the
+       staging register and the ring are reset at the same edge. After a
+       reset every queue is empty and the fill is 0. Slots are loaded at most
+       one per cycle and request two cycles after the load, so the first grant
+       has a single requester and the reset value of the pointer is not seen
+       at the ports.
+     - none
+     - None needed.
+     - ``test=reset_mc``: a reset in mid-traffic, then traffic again.
+       ``make reset-xcheck``: no control output unknown after each reset
+       from an all-unknown start.
+   * - RA-8
+     - Flush. The flush does not touch the arbiter. A slot that it frees
+       still requests in the flush cycle, since its request is a register,
+       and can be granted there. The record reaches the ring and is taken off
+       the slot's lost count, and the pointer moves past the slot as for any
+       grant.
+     - none
+     - None needed.
+     - ``test=slots`` flushes only while ring 0 is full and the queues of the
+       other rings' slots are empty, so no grant meets a flush. *planned* in
+       ``test=slots``: a flush while three slots of a ring that is not full
+       hold queued records. The record granted in the flush cycle is read
+       once, and ``SLOT_LOSS`` counts exactly the records removed.
+   * - RA-9
+     - Slots bound to other rings. A slot requests only on its bound ring,
+       so arbiter 1, with slots 1, 5 and 9, never sees slots 6 to 8. After a
+       grant to slot 5 the pointer holds slots 6 to 11 and slot 9 is next. A
+       slot freed and bound again to another ring leaves the old ring's
+       pointer at its number, as the interface specification's rule (the
+       first waiting slot above the one granted last) requires.
+     - none
+     - None needed.
+     - ``test=rings``: the slots of each ring are interleaved with those of
+       the other three. In every run, the slot's assertion that only its
+       bound ring grants it.
+   * - RA-10
+     - Scan. In shift mode ``scan_en`` opens the gate and the pointer flops
+       can take any value, for example slots 4 and 6 only. With slots 6 and 9
+       waiting, slot 6 is granted and the pointer loads slots 7 to 11. With
+       slots 2 and 9 waiting, none is above, slot 2 is granted and the
+       pointer loads slots 3 to 11. Both match the old module, since the
+       argument of RA-2 holds for any pointer value. Functional operation
+       starts from a reset in any case.
+     - none
+     - None needed.
+     - ``make scan-shift`` passes a pattern through every chain, the pointer
+       flops included. No run starts from a shifted state, and none is
+       needed.
