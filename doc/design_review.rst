@@ -10,7 +10,9 @@ fixed plan added six cases, R2-1 to R2-6. The design specification and the
 interface specification carry every fix. The ring arbiter change made after
 the RTL freeze, which takes the next pointer from the requests instead of the
 grant, was read against the statement of work and both specifications in cases
-RA-1 to RA-10.
+RA-1 to RA-10, and so was the slot queue level change that followed it, which
+keeps the number of queued records in a thermometer code instead of a binary
+count, in cases RS-1 to RS-10.
 
 Each row gives the failing case, its severity, the fix (or why there is none)
 and the test or run that covers it. Tests are runs of the
@@ -379,3 +381,147 @@ its description says what it must show.
      - ``make scan-shift`` passes a pattern through every chain, the pointer
        flops included. No run starts from a shifted state, and none is
        needed.
+   * - RS-1
+     - One record per cycle. The level now has bit k set when more than k
+       records are queued, so two records read 0011. A CAUSE without a grant
+       gives 0111, and with a grant the level after the write (0111) is
+       shifted down to 0011, as the old count went from 2 to 3 and back to 2.
+       At 0111 a CAUSE and a grant leave 0111. At 1111 the room for one
+       record is bit 3, so the CAUSE is dropped even when the head is granted
+       in that cycle, and the level falls to 0111. This is the old rule and
+       the specification's, since room is judged before the pop. Every level
+       from 0 to 4, with or without a write and a grant, gives the old count.
+     - none
+     - None needed.
+     - ``test=cause``: five slots change their cause in every cycle and two
+       of them share ring 0. Each of those is granted about every other
+       cycle, so its level climbs to 4 and then moves between 3 and 4 with a
+       record dropped at each grant. Their records and ``SLOT_LOSS`` are
+       compared with the model. In every run, the slot's assertions that the
+       level is a thermometer code and that the head is valid exactly when
+       bit 0 is set.
+   * - RS-2
+     - Two records in one cycle (a CAUSE and a STEP). Port 1 writes only
+       together with port 0, because the STEP also asks for port 0 and, in a
+       thermometer code, room for two records (bit 2 clear) implies room for
+       one (bit 3 clear). The shift by two places therefore never skips a
+       record. From 0 records the level becomes 0011, from 1 with a grant
+       0111 shifted to 0011, and from 2 it becomes 1111. At 0111 bit 2 is
+       set, so the CAUSE is written, the STEP is dropped and counted, and the
+       level becomes 1111.
+     - none
+     - None needed.
+     - ``test=cause``: a STEP and a CAUSE in one cycle early in a request.
+       No run plans two records at 2 or 3 queued. The workload and random
+       runs can meet it by chance, but the scoreboard accepts any lost STEP
+       or CAUSE that is flagged and counted, so a second record dropped at 2
+       would pass. *planned* in ``test=rings``: slots with 2 and with 3
+       records queued on a full ring each get a STEP and a cause change in
+       one cycle. After the ring is read the first shows both records, and
+       the second shows the CAUSE, with the STEP counted in ``SLOT_LOSS`` and
+       the loss flag on its next record.
+   * - RS-3
+     - A FINAL waits behind a full queue (1111). Room for one record is bit
+       3, so FINAL stays in the slot and is neither written nor dropped. A
+       grant shifts the level to 0111. In the next cycle bit 3 is clear,
+       FINAL is written and the level is 1111 again, or 0111 if the head is
+       granted in that cycle as well. Cycle for cycle this is what the binary
+       count did.
+     - none
+     - None needed.
+     - ``test=rings``: the slots of each full ring hold a full queue and
+       their FINAL, and every read lets one grant through. The order after
+       the fill is compared with the round-robin order of five records per
+       slot, which holds only if the queue takes exactly four. ``test=slots``:
+       a completion with a full queue on a full ring (R2-1), whose FINAL
+       arrives once.
+   * - RS-4
+     - Allocation. In the cycle after the load both ACCEPT records go into
+       entries 0 and 1, the level is set to 0011 and the head is valid. The
+       slot writes nothing in that cycle, since tracking starts one cycle
+       later, and it is not granted, since its ring request is raised at the
+       edge that ends the cycle. A STEP in the next cycle together with the
+       grant of ACCEPT_A leaves the level at 0011.
+     - none
+     - None needed.
+     - The ACCEPT pair of every sampled request in every run. ``test=rings``:
+       both ACCEPT records decoded field by field (DR-8).
+   * - RS-5
+     - Flush with records queued. The records removed are those of the level
+       after the writes, now counted as the sum of its four bits, plus a
+       FINAL that waits or is made in the flush cycle. A slot on a full ring
+       at 1111 with no FINAL loses 4. At 0111 with a STEP in the flush cycle
+       the level after the write is 1111 and 4 are lost. At 1111 with a FINAL
+       waiting, FINAL cannot be written and 5 are lost, which the three-bit
+       sum and the four-bit low adder of the loss counter hold. The old count
+       gave the same figures.
+     - none
+     - None needed.
+     - ``test=slots``: the flush while ring 0 is full, when slots 0, 4 and 8
+       hold full queues, with ``SLOT_LOSS`` summed over the slots and
+       compared with the model. *planned* in ``test=slots``: a flush with a
+       FINAL waiting behind a full queue, which adds 5 to that slot's
+       ``SLOT_LOSS``, and a flush of a slot holding 1 to 3 records.
+   * - RS-6
+     - Flush with a grant in the same cycle. The flush clears the level, and
+       the granted head still reaches its ring. At 0111 with a grant, 3
+       records are counted as flushed and the popped one is taken off again,
+       so 2 are lost. At 0001 with a grant nothing is lost, and the slot's
+       next record still carries the loss flag, since the flush freed a busy
+       slot. The figures do not depend on how the level is coded.
+     - none
+     - None needed.
+     - *planned* in ``test=slots`` (RA-8): a flush while slots of a ring that
+       is not full hold queued records. The record granted in the flush cycle
+       is read once, and ``SLOT_LOSS`` counts exactly the records removed.
+   * - RS-7
+     - Reset. The reset clears the level to 0000 together with the head flag
+       and the ring request, through the slot's clock gate, which the reset
+       holds open. A slot reset with records queued is free after the reset
+       and its loss count is 0. The reset value is a thermometer code, so the
+       slot's assertions hold from the first cycle after the reset.
+     - none
+     - None needed.
+     - ``test=reset_mc``: a reset in mid-traffic, then ``SLOT_BUSY`` and
+       every ``SLOT_LOSS`` read as 0, and traffic again. Every run starts from
+       a reset. ``make reset-xcheck``: no control output unknown after each
+       reset from an all-unknown start.
+   * - RS-8
+     - Scan. In shift mode ``scan_en`` opens the slot gate and the four level
+       flops can take any value, among them 11 that are not thermometer codes
+       (0101 has room for one record but not for two). Such a value lasts
+       only until the functional reset, as the values 5 to 7 of the old
+       three-bit count did. The assertion on the code rejects all 11, where
+       the old one rejected three.
+     - none
+     - None needed.
+     - ``make scan-shift`` passes a pattern through every chain, the level
+       flops included. No run starts from a shifted state, and none is
+       needed.
+   * - RS-9
+     - Scan chain lengths. The level takes four flops where the count took
+       three, so the 12 slots add 12 ``mc_clk`` scan flops. The integration
+       notes give chains 0, 2, 4 and 6 as 1,174 flops and chains 1, 3, 5 and
+       7 as 1,175 flops with an inverted output, 9,396 in all (run R2). The
+       stitch shares the flops equally, so with no other change every chain
+       will hold 1,176 flops and no scan output will be inverted. A tester
+       that follows the notes would expect inverted data on four chains.
+     - minor
+     - The chain table of the integration notes is taken again from the next
+       stitched run.
+     - ``make scan-shift`` on the next placed netlist traces the length and
+       inversion of every chain and passes a pattern through it. Nothing
+       compares the integration notes with the netlist, so the table is
+       checked by reading.
+   * - RS-10
+     - Clock gating. The level changes only with a write (request active or
+       FINAL waiting), a grant (head valid), a load, a flush of a busy slot
+       or a reset, and each of these holds the slot gate open. When the gate
+       closes the head flag is clear, and since it equals bit 0 of a
+       thermometer code the level is 0000. A flush of an idle slot finds the
+       level already at 0000.
+     - none
+     - None needed.
+     - Every run frees slots and loads them again, and ``test=slots`` loads
+       freed slots in the cycles after a flush. In every run, the slot's
+       assertion that the head is valid exactly when bit 0 is set.
