@@ -49,10 +49,10 @@ $(STAMPS)/floorplan: $(RESULTS)/1_synth.odb FORCE
 	$(call stamp,$@,$< $(RESULTS)/1_synth.sdc flow/trc/parasitics.tcl flow/trc/outline.tcl flow/trc/pins.tcl flow/trc/macros.tcl flow/trc/strips.tcl flow/trc/pdn.tcl flow/lib/scan_swap.tcl,SOURCES LIBRARIES PARASITICS FLOORPLAN)
 
 $(STAMPS)/place: $(RESULTS)/2_floorplan.odb FORCE
-	$(call stamp,$@,$< $(RESULTS)/2_floorplan.sdc flow/lib/scan_stitch.tcl,SOURCES LIBRARIES PARASITICS PLACEMENT,$(PLACE_ARGS))
+	$(call stamp,$@,$< $(RESULTS)/2_floorplan.sdc flow/lib/scan_stitch.tcl flow/lib/scan_nets.tcl,SOURCES LIBRARIES PARASITICS PLACEMENT,$(PLACE_ARGS))
 
 $(STAMPS)/cts: $(RESULTS)/3_place.odb FORCE
-	$(call stamp,$@,$< $(RESULTS)/3_place.sdc flow/trc/clock.tcl constraints/*.sdc,SOURCES LIBRARIES PARASITICS CLOCK TREE,$(DONT_USE_HOLD))
+	$(call stamp,$@,$< $(RESULTS)/3_place.sdc flow/trc/clock.tcl flow/lib/scan_nets.tcl constraints/*.sdc,SOURCES LIBRARIES PARASITICS CLOCK TREE,$(DONT_USE_HOLD))
 
 $(STAMPS)/route: $(RESULTS)/4_cts.odb FORCE
 	$(call stamp,$@,$< $(RESULTS)/4_cts.sdc flow/trc/route.tcl,SOURCES LIBRARIES PARASITICS ROUTING,$(DONT_USE_HOLD) $(ROUTE_CORES))
@@ -162,7 +162,7 @@ clean-flow:
 SIGNOFF_CORES ?= 12
 # Each check comes with its test, which plants a bad input and must see the check fail.
 OWN_CHECKS = check-floorplan test-check-floorplan layout-figures test-layout-figures clock-skew test-clock-skew \
-	scan-shift test-scan-shift reset-xcheck test-reset-xcheck test-views-lef
+	loop-slack test-loop-slack scan-shift test-scan-shift reset-xcheck test-reset-xcheck test-views-lef
 OWN_LOGS = build/own
 
 signoff: final views

@@ -9,3 +9,17 @@ source constraints/common.sdc
 # own paths to the scan flops' SE pins and the clock gates are left untimed, or repair would build its tree and
 # pad its 9,500 loads for a 1 GHz change.
 set_false_path -from [get_ports scan_en]
+
+# ECO 1 RESERVE
+# ECO 1 adds its FINAL priority to the grant, which pops the slot and loads the round-robin pointer in the same
+# cycle and selects the crossbar data. The flow closes these registers 80 ps early, so that the reserve is there at
+# sign-off. Sign-off itself uses the plain uncertainty.
+set eco1_clock_pins {}
+foreach pattern {g_slot*.u_slot.read_hot* g_slot*.u_slot.level* g_ring*.u_arb.above* g_ring*.u_arb.stage_data*} {
+  set registers [get_cells -hierarchical $pattern]
+  if {![llength $registers]} {
+    error "ECO 1 reserve: no register matches $pattern"
+  }
+  lappend eco1_clock_pins {*}[get_pins -of_objects $registers -filter "is_register_clock == 1"]
+}
+set_clock_uncertainty -setup 110 $eco1_clock_pins

@@ -9,7 +9,8 @@ CHECKS_OPENROAD = openroad -no_init -no_splash -exit -threads $(CHECKS_THREADS)
 
 export PYTHON_EXE CHECKS_THREADS
 
-.PHONY: reset-xcheck test-reset-xcheck scan-shift test-scan-shift clock-skew test-clock-skew layout-figures test-layout-figures
+.PHONY: reset-xcheck test-reset-xcheck scan-shift test-scan-shift clock-skew test-clock-skew loop-slack test-loop-slack \
+	layout-figures test-layout-figures
 
 # RESET X CHECK
 XCHECK_DIR = $(CHECKS_DIR)/reset_xcheck
@@ -119,6 +120,33 @@ test-clock-skew:
 	grep -E '^FAIL skew/mc_clk/tt: worst branch [^ ]+, spread [0-9.]+ ps over [0-9]+ sinks, target 30 ps' $(CLOCK_CASES)/late_clock.log
 	grep -E '^FAIL insertion/mc_clk/tt: latest sink [0-9.]+ ps, target 300 ps' $(CLOCK_CASES)/late_clock.log
 	@echo "CLOCK SKEW TEST PASS: the check fails on a flop clocked late and names it"
+
+# GRANT-AND-POP LOOP
+# Setup slack of the loop's registers at SS with the built tree, against the reserve that ECO 1 needs. SPEF_DIR
+# as for the clock skew.
+LOOP_DIR = $(CHECKS_DIR)/loop_slack
+LOOP_CASES = $(LOOP_DIR)/cases
+LOOP_SLACK = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 $(CHECKS_OPENROAD) scripts/loop_slack.tcl
+
+loop-slack:
+	@mkdir -p $(LOOP_DIR)
+	spef=$(if $(SPEF_DIR),$(SPEF_DIR)/trc_top_ss.spef); \
+	[ -z "$$spef" ] || [ -e "$$spef" ] || spef=$(SPEF_DIR)/trc_top.spef; \
+	TRC_ODB=$(ODB) TRC_SPEF=$$spef TRC_WORK=$(LOOP_DIR) $(LOOP_SLACK) > $(LOOP_DIR)/SS.log 2>&1; status=$$?; \
+	grep -Ev '$(TOOL_MESSAGES)' $(LOOP_DIR)/SS.log | grep -E '^(PASS|FAIL|FIGURE|  [a-z_]+ +[0-9]+ registers)'; \
+	exit $$status
+
+# The check must fail on a copy of the database in which one pointer register's input comes through ten more
+# buffers, and name that register.
+test-loop-slack:
+	@mkdir -p $(LOOP_CASES)
+	TRC_ODB=$(ODB) TRC_BAD_ODB=$(LOOP_CASES)/slow_loop.odb $(CHECKS_OPENROAD) tests/cases/slow_loop.tcl \
+		| tee $(LOOP_CASES)/slow_loop_plant.log
+	@if TRC_ODB=$(LOOP_CASES)/slow_loop.odb TRC_WORK=$(LOOP_CASES) $(LOOP_SLACK) > $(LOOP_CASES)/slow_loop.log 2>&1; \
+		then echo "The check passed a pointer register behind ten buffers"; exit 1; fi
+	flop=$$(sed -n 's/^Slow loop: //p' $(LOOP_CASES)/slow_loop_plant.log); \
+		[ -n "$$flop" ] && grep -E '^FAIL reserve/ss: worst loop slack' $(LOOP_CASES)/slow_loop.log | grep -F "$$flop/D"
+	@echo "LOOP SLACK TEST PASS: the check fails on a slow pointer register and names it"
 
 # LAYOUT FIGURES
 FIGURES_DIR = $(CHECKS_DIR)/layout_figures

@@ -31,6 +31,12 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
+
+# SLEW, CAPACITANCE AND FANOUT
+# Global-route estimates put one NAND2x1 on a 20 um net under the SS slew limit, which extraction put 26 ps
+# over. Repair here sees the extracted wires, and its margin keeps such a net clear of the limit.
+report_check_types -max_slew -max_capacitance -max_fanout
+repair_design -slew_margin $::env(TRC_ECO_SLEW_MARGIN) -cap_margin $::env(TRC_ECO_SLEW_MARGIN) -verbose
 repair_timing -setup -setup_margin $::env(TRC_ECO_SETUP_MARGIN) -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $::env(TRC_ECO_HOLD_MARGIN) -verbose
 
@@ -103,3 +109,4 @@ orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco.sdc
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 report_slack after
+report_check_types -max_slew -max_capacitance -max_fanout

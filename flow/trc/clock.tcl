@@ -23,6 +23,84 @@ if {![info exists ::trc_sram_clocks]} {
     }
   }
   puts "Clock tree: [llength $::trc_sram_clocks] SRAM clock pins taken off the tree"
+
+  # GATE CLONES
+  # A clock gate whose registers lie in two distant groups, one of them small, gets a clone for the small group,
+  # placed at its centre, so that the builder gives each group a subtree of its own. In R2 the histogram pipelines
+  # kept their 20-bit latency registers beside the slots, 130 um from the other 361 registers of their gate, and
+  # that branch spread 53 ps at SS.
+  set dbu [$block getDbUnitsPerMicron]
+  set clones 0
+  foreach gate [$block getInsts] {
+    if {![regexp {^ICG} [[$gate getMaster] getName]]} continue
+    set output [[$gate findITerm GCLK] getNet]
+    set sinks {}
+    foreach iterm [$output getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend sinks [list $x $y $iterm]
+      }
+    }
+    if {[llength $sinks] < 40} continue
+
+    # Two means, seeded with the sink farthest from the centre and the sink farthest from that one.
+    set cx [expr {[tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 0}]] / [llength $sinks]}]
+    set cy [expr {[tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 1}]] / [llength $sinks]}]
+    set far [lindex [lsort -integer -decreasing -index 2 [lmap sink $sinks {
+      list {*}[lrange $sink 0 1] [expr {abs([lindex $sink 0] - $cx) + abs([lindex $sink 1] - $cy)}]
+    }]] 0]
+    set seeds [list [lrange $far 0 1]]
+    set other [lindex [lsort -integer -decreasing -index 2 [lmap sink $sinks {
+      list {*}[lrange $sink 0 1] [expr {abs([lindex $sink 0] - [lindex $far 0]) + abs([lindex $sink 1] - [lindex $far 1])}]
+    }]] 0]
+    lappend seeds [lrange $other 0 1]
+    for {set round 0} {$round < 10} {incr round} {
+      set groups [list {} {}]
+      foreach sink $sinks {
+        set distances [lmap seed $seeds {
+          expr {abs([lindex $sink 0] - [lindex $seed 0]) + abs([lindex $sink 1] - [lindex $seed 1])}
+        }]
+        set side [expr {[lindex $distances 0] <= [lindex $distances 1] ? 0 : 1}]
+        lset groups $side [concat [lindex $groups $side] [list $sink]]
+      }
+      if {![llength [lindex $groups 0]] || ![llength [lindex $groups 1]]} break
+      set seeds [lmap group $groups {
+        list [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 0}]] / [llength $group]}] \
+          [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / [llength $group]}]
+      }]
+    }
+    if {![llength [lindex $groups 0]] || ![llength [lindex $groups 1]]} continue
+    lassign $seeds near far
+    set apart [expr {double(abs([lindex $near 0] - [lindex $far 0]) + abs([lindex $near 1] - [lindex $far 1])) / $dbu}]
+    set small [expr {[llength [lindex $groups 0]] <= [llength [lindex $groups 1]] ? 0 : 1}]
+    set small_count [llength [lindex $groups $small]]
+    if {$apart < $::env(TRC_GATE_CLONE_DISTANCE) || $small_count < 8 || $small_count > 0.15 * [llength $sinks]} continue
+
+    set clone [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_clone"]
+    foreach iterm [$gate getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        [$clone findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+      }
+    }
+    set net [odb::dbNet_create $block "[$output getName]_clone"]
+    $net setSigType CLOCK
+    [$clone findITerm GCLK] connect $net
+    foreach sink [lindex $groups $small] {
+      set iterm [lindex $sink 2]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    $clone setLocation {*}[lindex $seeds $small]
+    $clone setPlacementStatus PLACED
+    $gate setLocation {*}[lindex $seeds [expr {1 - $small}]]
+    puts [format "Clock tree: %s cloned for %d of its %d registers, %.0f um apart" [$gate getName] \
+      [llength [lindex $groups $small]] [llength $sinks] $apart]
+    incr clones
+  }
+  if {$clones} {
+    detailed_placement
+  }
+  puts "Clock tree: $clones clock gates cloned"
   return
 }
 
@@ -103,13 +181,159 @@ dict for {macro entries} $pins {
   foreach entry $entries {
     [lindex $entry 0] connect $net
   }
-  $buffer setLocation {*}$best_location
+  # Halfway between the leaf buffer and the macro's clock pins, so that neither wire is the whole distance.
+  $buffer setLocation [expr {([lindex $best_location 0] + round($x)) / 2}] [expr {([lindex $best_location 1] + round($y)) / 2}]
   $buffer setPlacementStatus PLACED
   puts [format "Clock tree: %s on clkbuf_sram_%d from %s, %.1f um from its leaf buffer" $macro $count \
     [$best getName] [expr {double($best_distance) / $dbu}]]
   incr count
 }
 global_connect
+
+# SCAN ORDER
+# Stitching after placement ordered each chain by location alone, so neighbours in a chain often sat on different
+# clock branches, and in R2 5,688 of 7,057 hold buffers fed scan inputs. Each chain keeps its flops and is
+# ordered again by clock leaf: the leaves in nearest-neighbour order from the scan input, and the flops of a leaf
+# in nearest-neighbour order too.
+proc ::scan_next_si {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getName] eq "SI"} { return $iterm }
+    if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      set found [scan_next_si [[$inst findITerm Y] getNet]]
+      if {$found ne ""} {
+        lappend ::scan_path_buffers $inst
+        return $found
+      }
+    }
+  }
+  return ""
+}
+
+# The pin that the chain's last flop drives towards scan_out, behind buffers that drive nothing else.
+proc ::scan_end_sink {block port} {
+  set sink [$block findBTerm $port]
+  set net [$sink getNet]
+  while {[llength [$net getITerms]] + [llength [$net getBTerms]] == 2} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} break
+    set sink [$driver findITerm A]
+    set net [$sink getNet]
+  }
+  return [list $sink $net]
+}
+
+# The net behind a net's buffers.
+proc ::scan_source {net} {
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} { return $net }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
+proc ::scan_nearest {items x y} {
+  set order {}
+  while {[llength $items]} {
+    set best 0
+    set best_distance ""
+    for {set index 0} {$index < [llength $items]} {incr index} {
+      lassign [lindex $items $index] ix iy
+      set distance [expr {abs($ix - $x) + abs($iy - $y)}]
+      if {$best_distance eq "" || $distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+    }
+    set item [lindex $items $best]
+    lappend order $item
+    lassign $item x y
+    set items [lreplace $items $best $best]
+  }
+  return $order
+}
+
+source flow/lib/scan_nets.tcl
+set ::scan_path_buffers {}
+set reordered 0
+for {set chain 0} {$chain < $::env(TRC_SCAN_CHAINS)} {incr chain} {
+  set port_net [scan_input_net $block "scan_in\[$chain\]"]
+  set net $port_net
+  set flops {}
+  while {[set si [scan_next_si $net]] ne ""} {
+    lappend flops [$si getInst]
+    set net [[[$si getInst] findITerm QN] getNet]
+    if {[llength $flops] > 100000} { utl::error FLW 933 "Scan chain $chain does not end." }
+  }
+  lassign [scan_end_sink $block "scan_out\[$chain\]"] end_sink end_net
+  if {[scan_source $end_net] ne $net} {
+    utl::error FLW 934 "Scan chain $chain ends on [$net getName], not at scan_out\[$chain\]."
+  }
+
+  set leaves {}
+  foreach flop $flops {
+    dict lappend leaves [[$flop findITerm CLK] getNet] $flop
+  }
+  set groups {}
+  dict for {leaf members} $leaves {
+    set xs [lmap flop $members {lindex [$flop getLocation] 0}]
+    set ys [lmap flop $members {lindex [$flop getLocation] 1}]
+    lappend groups [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}] $members]
+  }
+  set box [[lindex [[$block findBTerm "scan_in\[$chain\]"] getBPins] 0] getBBox]
+  set x [$box xMin]
+  set y [$box yMin]
+  set order {}
+  foreach group [scan_nearest $groups $x $y] {
+    set items [lmap flop [lindex $group 2] {list {*}[$flop getLocation] $flop}]
+    foreach item [scan_nearest $items $x $y] {
+      lappend order [lindex $item 2]
+      lassign $item x y
+    }
+  }
+
+  set net $port_net
+  foreach flop $order {
+    set si [$flop findITerm SI]
+    $si disconnect
+    $si connect $net
+    set net [[$flop findITerm QN] getNet]
+  }
+  if {$net ne $end_net} {
+    if {[$end_net getName] eq "scan_out\[$chain\]"} {
+      $end_net rename "scan_chain_end_$chain"
+    }
+    if {$end_sink eq [$block findBTerm "scan_out\[$chain\]"]} {
+      $end_sink connect $net
+    } else {
+      $end_sink disconnect
+      $end_sink connect $net
+    }
+    if {$end_net ne [scan_source $end_net] && [llength [$end_net getITerms]] == 1 && ![llength [$end_net getBTerms]]} {
+      lappend ::scan_path_buffers [[lindex [$end_net getITerms] 0] getInst]
+    }
+  }
+  puts [format "Scan chain %d: %d flops on %d clock leaves" $chain [llength $order] [dict size $leaves]]
+  incr reordered [llength $order]
+}
+
+# Buffers that only fed scan inputs before the new order now drive nothing.
+set swept 0
+foreach inst $::scan_path_buffers {
+  set output [[$inst findITerm Y] getNet]
+  if {[llength [$output getITerms]] > 1 || [llength [$output getBTerms]]} continue
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+  incr swept
+}
+puts "Scan order: $reordered flops, $swept buffers without loads removed"
 
 # SCAN OUTPUTS
 # Stitching ends a chain on the output of its last flop, which also feeds logic. Each scan output gets a buffer of
@@ -125,7 +349,15 @@ foreach bterm [$block getBTerms] {
   if {[string match BUF* $driver] && [llength [$chain_net getITerms]] == 1} continue
   set index [regsub -all {\D} [$bterm getName] {}]
   set buffer [odb::dbInst_create $block $port_buffer "scan_out_buffer_$index"]
-  set port_net [odb::dbNet_create $block "scan_out_port_$index"]
+  # The chain's last net may carry the port's name. It is renamed, so that the port's own net keeps the name and
+  # no internal net is written out under it.
+  if {[$chain_net getName] eq [$bterm getName]} {
+    $chain_net rename "scan_chain_end_$index"
+  }
+  set port_net [odb::dbNet_create $block [$bterm getName]]
+  if {$port_net eq "NULL"} {
+    utl::error FLW 932 "A net named [$bterm getName] is already in the design."
+  }
   [$buffer findITerm A] connect $chain_net
   [$buffer findITerm Y] connect $port_net
   $bterm connect $port_net
@@ -216,10 +448,115 @@ foreach inst [$block getInsts] {
   }
 }
 
+# LEAF BALANCE
+# The builder balances levels but not the wires below them. In R2 the ungated registers' leaves at the north
+# edge came 35 ps after those in the middle at SS, and such spreads count within a branch. Each leaf more than
+# TRC_LEAF_EARLY ps ahead of the latest leaf of its branch gets a clock buffer after its driver, about 20 ps.
+# A second round measures again and buffers the leaves that are still that far ahead.
+proc ::clock_branch {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    if {[llength [$net getBTerms]]} { return ungated }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq ""} { return ungated }
+    if {[regexp {^ICG} [[$driver getMaster] getName]]} { return [$driver getName] }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ungated
+}
+
+proc ::clock_leaves {} {
+  set leaves {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[regexp {^(SDF|DFF)} [$master getName]]} {
+      set pins CLK
+    } elseif {[$master isBlock]} {
+      set pins {clk rclk wclk}
+    } else {
+      continue
+    }
+    foreach pin $pins {
+      set iterm [$inst findITerm $pin]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+      dict lappend leaves [$iterm getNet] "[$inst getName]/$pin"
+    }
+  }
+  # A net that also drives clock buffers or gates is not a leaf: a buffer there would delay its whole subtree.
+  foreach net [dict keys $leaves] {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set master [[$iterm getInst] getMaster]
+      if {![$master isBlock] && ![regexp {^(SDF|DFF)} [$master getName]]} {
+        dict unset leaves $net
+        break
+      }
+    }
+  }
+  return $leaves
+}
+
+proc ::branch_spreads {leaves} {
+  set arrivals {}
+  dict for {net pins} $leaves {
+    set branch [clock_branch $net]
+    if {$branch eq "ungated" && [ungated_root $net] ne "mc_clk"} continue
+    foreach pin $pins {
+      dict lappend arrivals $branch [get_property [get_pins $pin] arrival_max_rise]
+    }
+  }
+  set worst 0.0
+  dict for {branch values} $arrivals {
+    set spread [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
+    if {$spread > $worst} {
+      set worst $spread
+      set worst_branch $branch
+    }
+  }
+  return [format "%.1f ps in %s" $worst $worst_branch]
+}
+
+set buffer_cell [lindex $::env(CTS_BUF_LIST) 0]
+set leaf_buffers 0
+puts "Clock tree: widest branch before leaf balance [branch_spreads [clock_leaves]]"
+for {set round 0} {$round < 2} {incr round} {
+  set leaves [clock_leaves]
+  set leaf_means {}
+  set branch_late {}
+  dict for {net pins} $leaves {
+    set branch [clock_branch $net]
+    if {$branch eq "ungated" && [ungated_root $net] ne "mc_clk"} continue
+    set leaf_mean [mean_arrival $pins]
+    dict set leaf_means $net [list $branch $leaf_mean]
+    if {![dict exists $branch_late $branch] || $leaf_mean > [dict get $branch_late $branch]} {
+      dict set branch_late $branch $leaf_mean
+    }
+  }
+  dict for {net entry} $leaf_means {
+    lassign $entry branch leaf_mean
+    if {[dict get $branch_late $branch] - $leaf_mean < $::env(TRC_LEAF_EARLY)} continue
+    set output ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set output $iterm }
+    }
+    lassign [[$output getInst] getLocation] x y
+    insert_buffer -net [get_nets -of_objects [get_pins "[[$output getInst] getName]/[[$output getMTerm] getName]"]] \
+      -buffer_cell $buffer_cell -buffer_name leafbal_$leaf_buffers \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    lassign [split [lindex [dict get $leaves $net] 0] /] sink_inst sink_pin
+    [[[$block findInst $sink_inst] findITerm $sink_pin] getNet] setSigType CLOCK
+    incr leaf_buffers
+  }
+  estimate_parasitics -placement
+}
+puts "Clock tree: $leaf_buffers leaf balance buffers, widest branch now [branch_spreads [clock_leaves]]"
+
 # BRANCH BALANCE
 # The builder leaves some gated branches up to 28 ps early against the mean. Such a gate gets one clock buffer
-# between its output and its subtree, which adds about 20 ps.
-set buffer_cell [lindex $::env(CTS_BUF_LIST) 0]
+# between its output and its subtree, which adds about 20 ps. The mean is taken again after the leaf balance.
+set mean [mean_arrival [clock_sinks $clock_net 1]]
 set added 0
 foreach gate [$block getInsts] {
   if {![regexp {^ICG} [[$gate getMaster] getName]]} continue

@@ -31,6 +31,8 @@ export SYNTH_ARGS = -noabc -nofsm
 
 # FLOORPLAN
 export TRC_UTILIZATION = 46
+# Core width and height in um, 46% of the frozen RTL at 1.8:1 (run R2). The die adds 1.08 um on each side.
+export TRC_CORE_SIZE = 127.170 228.960
 export TRC_ASPECT_RATIO = 1.8
 export TRC_MACRO_HALO = 2.0
 export TRC_PIN_STRIP = 5.0
@@ -71,6 +73,10 @@ export PRE_CTS_TCL = flow/trc/clock.tcl
 export POST_CTS_TCL = flow/trc/clock.tcl
 export TRC_FLOW_SDC = $(SDC_FILE)
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+# A clock gate is cloned when its registers form two groups at least this far apart, in um.
+export TRC_GATE_CLONE_DISTANCE = 60
+# A leaf this many ps ahead of the latest leaf of its branch gets a balance buffer.
+export TRC_LEAF_EARLY = 15
 # Timing repair waits for the clock tree hook, which reads the constraints again against the built tree.
 export SKIP_CTS_REPAIR_TIMING = 1
 
@@ -83,6 +89,8 @@ export MAX_ROUTING_LAYER = M7
 # Margins of the timing repair on the routed database, in ps, over the constraints' own uncertainty.
 export TRC_ECO_SETUP_MARGIN = 3
 export TRC_ECO_HOLD_MARGIN = 3
+# Slew and capacitance margin of the repair on the routed database, in percent of the limit.
+export TRC_ECO_SLEW_MARGIN = 15
 
 # FINISHING
 # The fakeregfile ships no layout.

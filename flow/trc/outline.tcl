@@ -32,15 +32,21 @@ foreach lib [$db getLibs] {
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
 
-set core_area [expr {($cell_area + $macro_area) / ($::env(TRC_UTILIZATION) / 100.0)}]
-set width [expr {sqrt($core_area / $::env(TRC_ASPECT_RATIO))}]
-set width [expr {round($width / $site_width) * $site_width}]
-set height [expr {round($width * $::env(TRC_ASPECT_RATIO) / $row_height) * $row_height}]
+# The outline was fixed at the RTL freeze. Later netlists keep it, and the utilization that it gives them is only
+# reported.
+if {[info exists ::env(TRC_CORE_SIZE)]} {
+  lassign $::env(TRC_CORE_SIZE) width height
+} else {
+  set core_area [expr {($cell_area + $macro_area) / ($::env(TRC_UTILIZATION) / 100.0)}]
+  set width [expr {sqrt($core_area / $::env(TRC_ASPECT_RATIO))}]
+  set width [expr {round($width / $site_width) * $site_width}]
+  set height [expr {round($width * $::env(TRC_ASPECT_RATIO) / $row_height) * $row_height}]
+}
 
 # Margins of whole sites and rows keep the core on the placement grid.
 set margin_x [expr {20 * $site_width}]
 set margin_y [expr {4 * $row_height}]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin_x $margin_y [expr {$margin_x + $width}] [expr {$margin_y + $height}]]
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" [expr {2 * $margin_x + $width}] [expr {2 * $margin_y + $height}]]
-puts [format "Outline: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um at %s%%" \
-  $cell_area $macro_area $width $height $::env(TRC_UTILIZATION)]
+puts [format "Outline: cells %.0f um2, macros %.0f um2, core %.3f x %.3f um at %.1f%%" \
+  $cell_area $macro_area $width $height [expr {100.0 * ($cell_area + $macro_area) / ($width * $height)}]]
