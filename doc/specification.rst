@@ -136,6 +136,14 @@ granted head, which is a register in the slot, passes through the AND-OR leg of
 the crossbar into the staging register beside the ring's SRAM pins, together
 with its ring address. In the next cycle the staging register writes the bank.
 
+The grant and the pop are one cycle from the slots' request registers to the
+slots' queue pointers and the arbiter's round-robin pointer. The arbiter takes
+its next pointer from prefix ORs of the requests, the slots after the one that
+wins, and not from the grant, so the grant's fan-out into the crossbar and the
+pops stays off the pointer path. A slot keeps its queue level as a
+thermometer code, so the pop only selects between two shifts of the level that
+are ready before it.
+
 The write pointer advances at the grant, so the full test counts the record in
 staging. Ring entry k is stored in bank k[0] at row k[8:1]. Writes therefore
 alternate between the banks, and a software read waits at most one cycle for
@@ -244,19 +252,32 @@ Each clock gate is placed at the centre of its group. The SRAM clock pins are
 taken off before the tree is built and hung on the register tree afterwards, so
 that macros and flops are balanced.
 
-Two corrections follow the build, before timing repair:
+Before the tree is built, a clock gate whose registers form a small group
+(at most 15% of them, at least 8) more than 60 um from the rest gets a clone
+for that group, placed at its centre. The histogram pipelines keep their
+20-bit latency registers beside the slots, far from the rest of their gate's
+381 registers, and one gate for both groups spread that branch by 53 ps.
 
-- Each SRAM gets its own clock buffer beside the nearest ungated leaf buffer.
-  The wire from there to the macro's clock pin is up to 80 um long, and its RC
-  delay made the ring banks up to 85 ps late. The buffer therefore moves one
-  level up the tree wherever that brings the SRAM nearer the mean register
-  arrival.
-- The builder leaves some slot branches up to 29 ps early. A gate whose branch
-  is more than 15 ps early gets one clock buffer (about 20 ps) between its
-  output and its subtree.
+Several corrections follow the build, before timing repair:
 
-The targets are 30 ps of skew, measured on every gated branch, and 300 ps of
-insertion delay at TT. Insertion delay does not enter the port budgets, which
+- Each SRAM gets its own clock buffer, halfway between the nearest ungated
+  leaf buffer and the macro's clock pins. The wire to the macro is up to 80 um
+  long, and its RC delay made the ring banks up to 85 ps late. The buffer
+  therefore moves one level up the tree wherever that brings the SRAM nearer
+  the mean register arrival.
+- Each scan chain keeps its flops and is ordered again by clock leaf, so that
+  neighbours in a chain share a leaf and their shift paths need few hold
+  buffers.
+- Within a branch, a leaf more than 15 ps ahead of the latest leaf gets a clock
+  buffer after its driver (about 20 ps), in two rounds measured apart. A net
+  that also drives clock buffers is not a leaf.
+- A gate whose branch is then more than 15 ps early against the mean register
+  arrival gets one clock buffer between its output and its subtree.
+
+The targets are 30 ps of skew within every gated branch at SS, TT and FF, with
+the ungated registers and the SRAM clock pins counted as one branch, and 300 ps
+of insertion delay at TT. The spread of all sinks and of the branch means is
+reported beside it. Insertion delay does not enter the port budgets, which
 count from the mean clock arrival at the registers.
 
 ``cfg_clk`` is a small tree from the north edge.
@@ -533,7 +554,10 @@ For a register-to-register path on ``mc_clk`` (0.63 V, 100 C):
 That is about 20 LVT gates at 40 ps, less about 0.6 ps per um of buffered wire.
 A path that crosses the core height (219 um) spends about 130 ps on wire, about
 three gates. The grant-and-pop loop keeps 80 ps in reserve for ECO 1, so its
-logic and wire get about 715 ps.
+logic and wire get about 715 ps. The reserve is measured at SS with extracted
+wires and the built tree. The flow's own constraints time the loop's registers
+and the crossbar's staging registers with 110 ps of setup uncertainty instead
+of 30 ps, so that every stage of repair keeps the reserve.
 
 Ports
 -----

@@ -9,7 +9,7 @@ CHECKS_OPENROAD = openroad -no_init -no_splash -exit -threads $(CHECKS_THREADS)
 
 export PYTHON_EXE CHECKS_THREADS
 
-.PHONY: reset-xcheck test-reset-xcheck scan-shift test-scan-shift clock-skew test-clock-skew loop-slack test-loop-slack \
+.PHONY: reset-xcheck test-reset-xcheck scan-shift test-scan-shift clock-skew test-clock-skew loop-slack test-loop-slack hold-classes \
 	layout-figures test-layout-figures
 
 # RESET X CHECK
@@ -120,6 +120,11 @@ test-clock-skew:
 	grep -E '^FAIL skew/mc_clk/tt: worst branch [^ ]+, spread [0-9.]+ ps over [0-9]+ sinks, target 30 ps' $(CLOCK_CASES)/late_clock.log
 	grep -E '^FAIL insertion/mc_clk/tt: latest sink [0-9.]+ ps, target 300 ps' $(CLOCK_CASES)/late_clock.log
 	@echo "CLOCK SKEW TEST PASS: the check fails on a flop clocked late and names it"
+
+# HOLD BUFFERS
+# A report, not a check: the hold buffers of a database by the kind of pin that they finally feed.
+hold-classes:
+	TRC_ODB=$(ODB) $(CHECKS_OPENROAD) scripts/hold_classes.tcl | grep -Ev '$(TOOL_MESSAGES)'
 
 # GRANT-AND-POP LOOP
 # Setup slack of the loop's registers at SS with the built tree, against the reserve that ECO 1 needs. SPEF_DIR
