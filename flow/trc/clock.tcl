@@ -414,45 +414,12 @@ set clock_net [[$block findBTerm mc_clk] getNet]
 set mean [mean_arrival [clock_sinks $clock_net 1]]
 puts [format "Clock tree: mean register arrival %.1f ps" $mean]
 
-# SRAM FEED
-# The wire from an SRAM's buffer to its clock pin is up to 80 um long, and its RC delay made the ring banks up to
-# 70 ps late at SS. Each SRAM buffer is moved one level up the tree where that brings its pin nearer the mean
-# register arrival.
-foreach inst [$block getInsts] {
-  if {![string match clkbuf_sram_* [$inst getName]]} continue
-  set input [$inst findITerm A]
-  set pins {}
-  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
-    if {[$iterm isInputSignal]} { lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
-  }
-  set here [$input getNet]
-  set driver ""
-  foreach iterm [$here getITerms] {
-    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-  }
-  if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} continue
-  set above [[$driver findITerm A] getNet]
-  set late_here [expr {[mean_arrival $pins] - $mean}]
-  $input disconnect
-  $input connect $above
-  estimate_parasitics -placement
-  set late_above [expr {[mean_arrival $pins] - $mean}]
-  if {abs($late_above) < abs($late_here)} {
-    puts [format "Clock tree: %s fed from %s, %+.1f ps from the mean (%+.1f before)" [$inst getName] \
-      [$above getName] $late_above $late_here]
-  } else {
-    $input disconnect
-    $input connect $here
-    estimate_parasitics -placement
-    puts [format "Clock tree: %s stays on %s, %+.1f ps from the mean" [$inst getName] [$here getName] $late_here]
-  }
-}
-
 # LEAF BALANCE
 # The builder balances levels but not the wires below them. In R2 the ungated registers' leaves at the north
 # edge came 35 ps after those in the middle at SS, and such spreads count within a branch. Each leaf more than
 # TRC_LEAF_EARLY ps ahead of the latest leaf of its branch gets a clock buffer after its driver, about 20 ps.
-# A second round measures again and buffers the leaves that are still that far ahead.
+# A second round measures again and buffers the leaves that are still that far ahead. The SRAMs are placed in
+# their branch afterwards.
 proc ::clock_branch {net} {
   for {set depth 0} {$depth < 64} {incr depth} {
     if {[llength [$net getBTerms]]} { return ungated }
@@ -467,13 +434,13 @@ proc ::clock_branch {net} {
   return ungated
 }
 
-proc ::clock_leaves {} {
+proc ::clock_leaves {with_macros} {
   set leaves {}
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
     if {[regexp {^(SDF|DFF)} [$master getName]]} {
       set pins CLK
-    } elseif {[$master isBlock]} {
+    } elseif {$with_macros && [$master isBlock]} {
       set pins {clk rclk wclk}
     } else {
       continue
@@ -520,9 +487,9 @@ proc ::branch_spreads {leaves} {
 
 set buffer_cell [lindex $::env(CTS_BUF_LIST) 0]
 set leaf_buffers 0
-puts "Clock tree: widest branch before leaf balance [branch_spreads [clock_leaves]]"
+puts "Clock tree: widest branch before leaf balance [branch_spreads [clock_leaves 1]]"
 for {set round 0} {$round < 2} {incr round} {
-  set leaves [clock_leaves]
+  set leaves [clock_leaves 0]
   set leaf_means {}
   set branch_late {}
   dict for {net pins} $leaves {
@@ -551,7 +518,92 @@ for {set round 0} {$round < 2} {incr round} {
   }
   estimate_parasitics -placement
 }
-puts "Clock tree: $leaf_buffers leaf balance buffers, widest branch now [branch_spreads [clock_leaves]]"
+puts "Clock tree: $leaf_buffers leaf balance buffers, widest branch now [branch_spreads [clock_leaves 1]]"
+
+# SRAM FEED
+# The wire from an SRAM's buffer to its clock pin is up to 80 um long, and its RC delay made the ring banks up to
+# 70 ps late at SS. Each SRAM buffer is fed either where it hangs or one level up the tree, with up to two more
+# clock buffers after it where the level above is early, whichever brings its pins nearest the mean arrival of
+# the ungated registers, the branch that the SRAMs belong to.
+proc ::sram_delay {sram index} {
+  set block [ord::get_db_block]
+  set output [[$sram findITerm Y] getNet]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) 0]] \
+    "[$sram getName]_delay_$index"]
+  set net [odb::dbNet_create $block "[$output getName]_delay_$index"]
+  $net setSigType CLOCK
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $net
+    }
+  }
+  [$buffer findITerm A] connect $output
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation {*}[$sram getLocation]
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+proc ::sram_undelay {buffer} {
+  set input [[$buffer findITerm A] getNet]
+  set output [[$buffer findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
+}
+
+set mean [mean_arrival [clock_sinks $clock_net 0]]
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_sram_* [$inst getName]] || [string match *_delay_* [$inst getName]]} continue
+  set input [$inst findITerm A]
+  set pins {}
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal]} { lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
+  }
+  set here [$input getNet]
+  set driver ""
+  foreach iterm [$here getITerms] {
+    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+  }
+  if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} continue
+  set above [[$driver findITerm A] getNet]
+  set late_here [expr {[mean_arrival $pins] - $mean}]
+  $input disconnect
+  $input connect $above
+  estimate_parasitics -placement
+  set late_above [expr {[mean_arrival $pins] - $mean}]
+  set delays {}
+  while {$late_above < -10.0 && [llength $delays] < 2} {
+    lappend delays [sram_delay $inst [llength $delays]]
+    estimate_parasitics -placement
+    set late [expr {[mean_arrival $pins] - $mean}]
+    if {abs($late) >= abs($late_above)} {
+      sram_undelay [lindex $delays end]
+      set delays [lrange $delays 0 end-1]
+      estimate_parasitics -placement
+      break
+    }
+    set late_above $late
+  }
+  if {abs($late_above) < abs($late_here)} {
+    puts [format "Clock tree: %s fed from %s with %d more buffers, %+.1f ps from the mean (%+.1f before)" \
+      [$inst getName] [$above getName] [llength $delays] $late_above $late_here]
+  } else {
+    foreach buffer [lreverse $delays] {
+      sram_undelay $buffer
+    }
+    $input disconnect
+    $input connect $here
+    estimate_parasitics -placement
+    puts [format "Clock tree: %s stays on %s, %+.1f ps from the mean" [$inst getName] [$here getName] $late_here]
+  }
+}
 
 # BRANCH BALANCE
 # The builder leaves some gated branches up to 28 ps early against the mean. Such a gate gets one clock buffer

@@ -75,8 +75,9 @@ export TRC_FLOW_SDC = $(SDC_FILE)
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 # A clock gate is cloned when its registers form two groups at least this far apart, in um.
 export TRC_GATE_CLONE_DISTANCE = 60
-# A leaf this many ps ahead of the latest leaf of its branch gets a balance buffer.
-export TRC_LEAF_EARLY = 15
+# A leaf this many ps ahead of the latest leaf of its branch gets a balance buffer. It is about the buffer's own
+# delay at SS, so that no leaf passes the latest: at 15 ps two rounds drifted the ungated branch 50 ps later.
+export TRC_LEAF_EARLY = 25
 # Timing repair waits for the clock tree hook, which reads the constraints again against the built tree.
 export SKIP_CTS_REPAIR_TIMING = 1
 
