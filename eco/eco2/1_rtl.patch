@@ -1,8 +1,7 @@
-diff --git a/doc/interface.rst b/doc/interface.rst
-index a602e5a..f1788e3 100644
+diff -ruN a/doc/interface.rst b/doc/interface.rst
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -153,6 +153,22 @@ A picked accept that finds no free slot is not sampled and increments
+@@ -153,6 +153,22 @@
  ``NOSLOT_COUNT``. When such an accept is also the expiry of a random
  interval, the sample is missed.
  
@@ -25,7 +24,7 @@ index a602e5a..f1788e3 100644
  A slot is busy from its allocation until its request has ended (its FINAL
  record has left the slot queue, or a flush) and its queue is empty. A slot
  whose last record is granted to its ring in cycle ``g`` can be allocated to
-@@ -316,7 +332,10 @@ effect.
+@@ -316,7 +332,10 @@
  
  The ring interrupt is high while any ring whose bit is set in ``IRQ_EN`` has
  a fill of at least ``RING_WMARK``. It follows a change of a fill,
@@ -37,7 +36,7 @@ index a602e5a..f1788e3 100644
  
  Cause counters
  --------------
-@@ -421,10 +440,12 @@ Address  Name                Type Fields
+@@ -421,10 +440,12 @@
  0x002    CTRL                RW   [0] CNT_EN
  0x003    CMD                 WO   [0] FLUSH, [1] SNAPSHOT, [2] SNAPSHOT_CLEAR,
                                    [3] HIST_CLEAR_RD, [4] HIST_CLEAR_WR, [5] STAT_CLEAR,
@@ -52,7 +51,7 @@ index a602e5a..f1788e3 100644
  0x008    SLOT_BUSY           RO   [NUM_SLOTS-1:0] busy slots
  0x009    NOSLOT_COUNT        RO   picks that found no free slot, saturating
  0x00A    SAMPLED_COUNT       RO   sampled requests, wrapping
-@@ -456,7 +477,8 @@ Address  Name                Type Fields
+@@ -456,7 +477,8 @@
  
  Commands take effect in one ``mc_clk`` cycle. ``SNAPSHOT`` and
  ``SNAPSHOT_CLEAR`` set together act as ``SNAPSHOT_CLEAR``. ``STAT_CLEAR`` clears
@@ -62,11 +61,10 @@ index a602e5a..f1788e3 100644
  ``RING_DISCARD`` bit ``r`` drops every unread record of ring ``r``. Records
  granted in the same cycle are dropped or kept, which is free. Several
  command bits may be set in one write.
-diff --git a/doc/specification.rst b/doc/specification.rst
-index 8121850..8d7fa2f 100644
+diff -ruN a/doc/specification.rst b/doc/specification.rst
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
-@@ -101,7 +101,8 @@ up to four, so one cycle is left for timing.
+@@ -101,7 +101,8 @@
  
  A pick that finds no free slot is not sampled and is counted. The random
  interval counts accepts, and when it expires with no free slot the sample is
@@ -76,7 +74,7 @@ index 8121850..8d7fa2f 100644
  
  Filter settings are written to shadow registers. A write of the filter control
  register moves all of them into the filter in one ``mc_clk`` cycle, so every
-@@ -191,6 +192,21 @@ The ``mc_clk`` registers, the read multiplexer and the interrupt are in
+@@ -199,6 +200,21 @@
  snapshot) is read low word first. The low-word access captures all 64 bits into
  a hold register, and the high-word access returns the held half.
  
@@ -98,7 +96,7 @@ index 8121850..8d7fa2f 100644
  ``trc_cfg_port`` crosses a four-phase handshake of levels (request, then
  acknowledge) between the clocks through two-flop synchronizers. The address,
  write data and write flag are held in the ``cfg_clk`` domain while the request
-@@ -614,11 +630,12 @@ Provisions for the ECOs
+@@ -638,11 +654,12 @@
  ECO 1 changes ``trc_ring_arb`` and ECO 2 changes ``trc_filter`` and
  ``trc_regs``. The base already brings the record kind of each slot's head and
  each ring's fill level to the arbiter, and the missed-sample event to the
@@ -116,7 +114,7 @@ index 8121850..8d7fa2f 100644
  
  ECO 1 changes ``trc_ring_arb`` alone and adds no register, so every register
  keeps its name. A synthesis of the whole block with the flow's ABC script and
-@@ -629,6 +646,11 @@ this design adds about 170 gates. Masking the requests ahead of a single round
+@@ -653,6 +670,11 @@
  robin adds about 60, but it puts the FINAL test, an OR over all slots, in front
  of the whole priority chain of the grant-and-pop loop.
  
@@ -128,11 +126,10 @@ index 8121850..8d7fa2f 100644
  Verification
  ============
  
-diff --git a/rtl/trc_filter.sv b/rtl/trc_filter.sv
-index 1cfae63..12a6e3c 100644
+diff -ruN a/rtl/trc_filter.sv b/rtl/trc_filter.sv
 --- a/rtl/trc_filter.sv
 +++ b/rtl/trc_filter.sv
-@@ -234,21 +234,23 @@ module trc_filter
+@@ -234,21 +234,23 @@
    end
  
    // SAMPLE FLAG AND EVENTS
@@ -158,11 +155,10 @@ index 1cfae63..12a6e3c 100644
      end
    end
  
-diff --git a/rtl/trc_regs.sv b/rtl/trc_regs.sv
-index 871e47a..82ee806 100644
+diff -ruN a/rtl/trc_regs.sv b/rtl/trc_regs.sv
 --- a/rtl/trc_regs.sv
 +++ b/rtl/trc_regs.sv
-@@ -45,9 +45,7 @@ module trc_regs
+@@ -45,9 +45,7 @@
    input  logic [NUM_SLOTS-1:0][31:0]             slot_loss,
    input  logic                                   noslot_event,
    input  logic                                   sampled_event,
@@ -173,7 +169,7 @@ index 871e47a..82ee806 100644
  
    // RINGS
    output logic [NUM_RINGS-1:0]                   ring_rd_req,
-@@ -349,6 +347,7 @@ module trc_regs
+@@ -349,6 +347,7 @@
    logic [6:0]  filt_ctrl;
    logic [31:0] hold_high;      // the low half is returned at the low-word read
    logic [NUM_RINGS-1:0] irq_en;
@@ -181,7 +177,7 @@ index 871e47a..82ee806 100644
  
    trc_icg u_icg_regs (
      .clk       (clk),
-@@ -362,6 +361,7 @@ module trc_regs
+@@ -362,6 +361,7 @@
      if (rst) begin
        cnt_en <= 1'b0;
        irq_en <= '0;
@@ -189,7 +185,7 @@ index 871e47a..82ee806 100644
        ring_wmark <= WMARK_RESET;
        filt_ctrl <= '0;
        filt_addr_match <= '0;
-@@ -377,6 +377,7 @@ module trc_regs
+@@ -377,6 +377,7 @@
        end
        if (write_sel[WR_IRQ_EN]) begin
          irq_en <= access_wdata[NUM_RINGS-1:0];
@@ -197,7 +193,7 @@ index 871e47a..82ee806 100644
        end
        if (write_sel[WR_WMARK]) begin
          ring_wmark <= access_wdata[RING_PTR_BITS-1:0];
-@@ -464,6 +465,21 @@ module trc_regs
+@@ -464,6 +465,21 @@
      end
    end
  
@@ -219,7 +215,7 @@ index 871e47a..82ee806 100644
    // LOCAL READ MULTIPLEXER
    logic [NUM_SEL-1:0][31:0] read_source;
    logic [31:0]              local_data;
-@@ -473,9 +489,9 @@ module trc_regs
+@@ -473,9 +489,9 @@
      read_source[SEL_ID] = ID_VALUE;
      read_source[SEL_INFO] = INFO_VALUE;
      read_source[SEL_CTRL] = 32'(cnt_en);
@@ -231,7 +227,7 @@ index 871e47a..82ee806 100644
      read_source[SEL_SLOT_BUSY] = 32'(slot_busy);
      read_source[SEL_NOSLOT] = noslot_count;
      read_source[SEL_SAMPLED] = sampled_count;
-@@ -546,7 +562,7 @@ module trc_regs
+@@ -546,7 +562,7 @@
      if (rst) begin
        irq_ring <= 1'b0;
      end else begin
