@@ -177,19 +177,17 @@ synchronizer flops are left out of the chains.
    * - chains
      - clock
      - length
-   * - 0, 2, 4, 6
+   * - 0 to 7
      - ``mc_clk``
-     - 1,174 flops
-   * - 1, 3, 5, 7
-     - ``mc_clk``
-     - 1,175 flops, output inverted
+     - 1,176 flops
    * - 8
      - ``cfg_clk``
      - 80 flops
 
-These lengths are those of the stitched design of run R2. Chain 8 is shorter
-than the plan's estimate of about 200 because the ``cfg_clk`` domain holds
-only the register port's front end. Twelve flops stay out of the chains,
+These lengths are those of the stitched design of run R3. After the clock
+tree is built, each chain keeps its flops and is ordered by clock leaf. Chain
+8 is shorter than the plan's estimate of about 200 because the ``cfg_clk``
+domain holds only the register port's front end. Twelve flops stay out of the chains,
 which are the reset and data synchronizer flops. SDFHx1 has only an inverted
 output, so a chain with an odd number of flops shifts its pattern out
 inverted. Each scan output has its own buffer after the last flop of its
