@@ -237,12 +237,13 @@ Notes for the chip's timing:
 Status
 ======
 
-The base layout of run R2 has passed every sign-off check but two: one net
-over its slew limit at SS, and the record of figures, which that run created.
-Both are listed in ``signoff/pending``, and the block is not signed off. Its
-own clock measurement misses the 30 ps skew target (67.4 ps at SS), while the
-insertion delay, 264.4 ps at TT, meets its 300 ps target. At the ports the
-registers lie within 29.5 ps of the mean clock arrival, which the port
-budgets count from. The static drop is 2.88% of the supply with the M9 pins
-as the only sources, and the chip's grid adds its own drop above those pins.
-The ECO revision has not been started.
+The base layout of run R3 passes 25 sign-off checks and fails four, each
+listed in ``signoff/pending``, and the block is not signed off. Two slow pins
+hang on ``scan_en`` at a clock gate clone, one SRAM input misses hold by
+9.3 ps at FF (an estimate on the typical-only view), the port registers lie
+up to 61.2 ps from the mean clock arrival against 50 ps, four clock pins
+exceed 60 ps of slew at TT, and the record of figures still holds run R2's.
+Insertion delay is 282.5 ps at TT against 300 ps. The static drop is 2.88% of
+the supply with the M9 pins as the only sources, and the chip's grid adds its
+own drop above those pins. The ECO revision has its RTL, model and bench
+patches but no layout yet.

@@ -95,6 +95,18 @@ their typical-only views and is an estimate.
      - 0
      - 8,598
      - R2: make signoff from a clean checkout
+   * - R3
+     - 12
+     - ``make signoff`` from a clean checkout
+     - 52,947
+     - 51,577
+     - +5.2 (sign-off)
+     - 0
+     - -9.3 (sign-off, one SRAM input)
+     - 0
+     - 0
+     - 8,231
+     - R3: closure run from a clean checkout
 
 P2 and P3 were placed by the flow as it stood just before commit 7cef093.
 P4 is the same flow as committed there, rebuilt from a clean checkout by the
@@ -104,11 +116,20 @@ parasitics, and DRC counts the router's check and the kit's deck as the
 sign-off command runs them. Cell area is the sign-off command's figure for
 the final layout.
 
-The RTL is frozen as of commit 5bcd8bc, the commit of run R2 (the files in ``rtl/`` are unchanged
-since commit e8d4d0c). Coverage runs in CI from then on, and an RTL change
-needs a reason from a report, a review or a failing test.
+The RTL was frozen at commit 5bcd8bc, the commit of run R2. Two changes
+followed with the loop analysis as their reason (commits e6f254f and
+1547729, design review cases RA and RS), and R3 carries them. Coverage runs
+in CI, and an RTL change needs a reason from a report, a review or a failing
+test.
 
 ``runs/signoff.csv`` holds the main sign-off figures that the ``record``
 check compares each run with. It is written by ``signoff run
 signoff/trc.toml --record``, here on the database of run R2, and is renewed
-the same way after a change that moves the figures.
+the same way after a change that moves the figures. It has not been renewed
+on R3's layout, so the ``record`` check fails there on cell area and wire
+length.
+
+``runs/r3_loop_analysis.rst`` follows the grant-and-pop loop from P4 and R2
+to the fixes. ``make loop-slack`` gives the loop's slack at sign-off: 5.4 ps
+in R2 and 87.0 ps in R3; at placement (``make placed-figures``) it was
+71.6 ps in R2 and 143.6 ps in R3.

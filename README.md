@@ -4,37 +4,38 @@ Eschwegeite-TRC is the sampled request tracer of one DDR5 channel controller, in
 
 <img src="runs/trc_layout.png" width="220" alt="Final layout: logic in the west, ring banks in two columns at the east edge under the M7 band, histogram macros below the north edge">
 
-The picture shows the final layout of run R2: logic (light blue), flops (dark blue), clock gates (red), macros (grey) and the reserved M7 band (yellow).
+The picture shows the final layout of run R3: logic (light blue), flops (dark blue), clock gates (red), macros (grey) and the reserved M7 band (yellow).
 
 ## Status
 
-The design is **not signed off**. `make signoff` has run from a clean checkout to GDS and the hand-off views (run R2): commit ba12eca built every stage, and commit 5bcd8bc, which changed only the ECO stage, redid that stage and those after it. On that database the sign-off command now gives SIGNOFF OPEN: 28 checks pass and the one open item is a single net over its slew limit. Of the project's own checks only the clock skew misses its target. Both misses, and the grant-and-pop loop's reserve, stand in `signoff/pending` with their figures, and `make signoff` ends with exit status 0. The RTL is frozen (see below). Both ECOs are still open. Figures below come from the runs named in `runs/`; R2 is the current layout, and the commits after 5bcd8bc change only documents, the pending list, the sign-off record and comments.
+The design is **not signed off**. The latest layout is run R3, `make signoff` from a clean checkout of commit 20efe62 (`runs/r3_closure.rst`). The sign-off command gives SIGNOFF FAIL on it: 25 checks pass and four fail, each listed with its figure in `signoff/pending`, so the same run with the list in place reports them as open. R3 closed the grant-and-pop loop's reserve for ECO 1 (87.0 ps at sign-off against 80 ps) and cut the hold buffers from 7,057 to 2,878, but its clock corrections brought new misses: two slow pins on `scan_en` at a gate clone, one SRAM hold path 9.3 ps short at FF, the port registers 61.2 ps from the mean clock arrival and four clock pins over the TT slew limit. The ECO revisions have patches, model and bench (`eco/`), and are not built on a layout yet. Figures below come from the runs named in `runs/`; the commits after 20efe62 change documents, records and the pending list only, apart from the ECO patches, which the base does not read.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| `mc_clk` setup, both modes, SS/TT/FF, extracted | slack >= 0 with 30 ps uncertainty, 5% OCV | +5.4 ps (`func`, SS, grant-and-pop loop); `shift` +733.9 ps | R2 |
-| hold, both modes, every corner | slack >= 0 with 8 ps uncertainty | +3.6 ps (`func`, FF) | R2 |
-| port registers against the mean clock arrival | sign-off `clocks` | within 29.5 ps of the mean (`mc_clk`, SS) | R2 |
-| grant-and-pop loop reserve for ECO 1 | 80 ps | **71.6 ps** at placement, open | R2 |
+| `mc_clk` setup, both modes, SS/TT/FF, extracted | slack >= 0 with 30 ps uncertainty, 5% OCV | +5.2 ps (`func`, SS, a bounded register-port crossing); `shift` met | R3 |
+| hold, both modes, every corner | slack >= 0 with 8 ps uncertainty | **-9.3 ps**, one SRAM input at FF (estimate), open | R3 |
+| grant-and-pop loop reserve for ECO 1 | 80 ps at SS, extracted, built tree | 87.0 ps (`make loop-slack`); 143.6 ps at placement | R3 |
+| port registers against the mean clock arrival | sign-off `clocks`, 50 ps | **61.2 ps**, 15 of 447 over, open | R3 |
 | ring throughput | >= 4000 records per 1000 cycles | 4000 | bench `test=workload` |
 | sample flag latency | <= 4 cycles after accept | 3 cycles, every run | bench |
-| cells (placed, after repair, no taps) | about 50,000 (checked as 45,000 to 55,000) | 51,259; 60,467 in the final layout with the clock tree and 4,979 hold buffers | R2 |
-| outline | 1.8:1, west and east long; die area 29,800 to 29,900 um2 | core 127.170 x 228.960 um (1.800), die 129.330 x 231.120 um = 29,890.7 um2 | R2 |
-| utilization | 46% | 46.9% placed, before the clock tree | R2 |
-| SLVT share | <= 25% of cells | 4.6% | R2 |
-| M7 band | one third of the core width, east, kept clear | x 85.860 to 128.250 um, no M7 wire or via inside | R2 |
-| scan chains | 0 to 7 on `mc_clk` within 5%, 8 on `cfg_clk` | 1,174 or 1,175 flops, chain 8 with 80; every chain shifts on the final netlist | R2 |
-| clock skew, every gated branch | 30 ps | **67.4, 55.7, 50.0 ps** at SS, TT, FF, open | R2 |
-| clock insertion | 300 ps at TT | 264.4 ps | R2 |
-| clock-pin slew | sign-off: 60 ps at TT | 59.5 ps | R2 |
-| slew, capacitance, fanout | Liberty and SDC limits | **1 pin at 345.7 ps** against 320 ps at SS, open | R2 |
-| static IR drop | <= 3% per rail | 2.88% (VSS at ring 3; estimate, SRAM power from the stated figures) | R2 |
-| routing, DRC, LVS | clean | clean | R2 |
-| equivalence with the synthesized netlist and the RTL | proved | pass | R2 |
-| gate-level bench, random and all-ones starts | pass | pass on the synthesized and the final netlist | R2 |
-| RTL lines and branches covered | >= 90% | 98.9% and 98.5% | R2 |
-| mutants caught | 85% of 30, 70% of 20 in control | 27 of 30, 20 of 20 | R2 |
-| power on the workload | reported | 61.8 mW at TT (estimate, SRAM power from Liberty and the stated figures) | R2 |
+| cells (placed, after repair, no taps) | about 50,000 (checked as 45,000 to 55,000) | 51,577 placed; 52,947 synthesized | R3 |
+| outline | 1.8:1, west and east long; die area 29,800 to 29,900 um2 | core 127.170 x 228.960 um (1.800), die 129.330 x 231.120 um = 29,891 um2, fixed since the RTL freeze | R3 |
+| utilization | 46% | 47.6% placed, before the clock tree | R3 |
+| SLVT share | <= 25% of cells | 5.4% placed | R3 |
+| M7 band | one third of the core width, east, kept clear | kept clear (router blockage; R2's layout figures check) | R2 |
+| scan chains | 0 to 7 on `mc_clk` within 5%, 8 on `cfg_clk` | 1,176 flops each, chain 8 with 80 | R3 |
+| hold buffers | few on scan inputs | 2,878, of them 955 on scan inputs only (R2: 7,057 and 5,270) | R3 |
+| clock skew within every gated branch | 30 ps at SS, TT, FF | gated branches within 30 ps; **ungated with the SRAMs 69.2, 53.5, 48.6 ps**, open | R3 |
+| clock insertion | 300 ps at TT | 282.5 ps | R3 |
+| clock-pin slew | sign-off: 60 ps at TT | **121.6 ps**, 4 pins, open | R3 |
+| slew, capacitance, fanout | Liberty and SDC limits | **2 pins** at 457.5 and 446.1 ps against 320 ps at SS, open | R3 |
+| static IR drop | <= 3% per rail | 2.88% (estimate, SRAM power from the stated figures) | R3 |
+| routing, DRC, LVS | clean | clean | R3 |
+| equivalence with the synthesized netlist and the RTL | proved | pass | R3 |
+| gate-level bench, random and all-ones starts | pass | pass on the synthesized and the final netlist | R3 |
+| RTL lines and branches covered | >= 90% | all lines; 278 of 279 branches (`trc_filter.sv:152` is reached by no functional input) | R3 |
+| mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 | R3 |
+| power on the workload | reported | 62.1 mW at TT (estimate, SRAM power from Liberty and the stated figures) | R3 |
 
 SRAM paths rest on the macros' typical-only views, so their timing figures are estimates.
 
@@ -42,21 +43,26 @@ SRAM paths rest on the macros' typical-only views, so their timing figures are e
 
 Closed:
 - Interface specification, design specification, integration notes and the design review table (`doc/`).
-- Full RTL at `NUM_SLOTS` 12, reference model and self-checking testbench with twelve runs.
-- The flow to GDS: floorplan, power grid, scan swap and stitching, clock tree with its corrections after the build, routing, a timing ECO stage on the routed database, finishing, and the hand-off views (`make views`).
-- `make signoff` from a clean checkout (run R2), with each miss in `signoff/pending`.
+- Full RTL at `NUM_SLOTS` 12, reference model and self-checking testbench with twelve runs, and a long bench for counter carries and the loss limit.
+- The flow to GDS, the timing ECO stage on the routed database, finishing, and the hand-off views (`make views`).
+- The grant-and-pop loop keeps 87.0 ps at sign-off (`runs/r3_loop_analysis.rst`).
+- Hold buffers counted by endpoint and cut by ordering the scan chains by clock leaf (`make hold-classes`).
+- The `scan_out` name collision at its root in the clock-tree hook.
 - The abstract's M7 band: M7 open over the reserved band, since the chip routes the controller-to-PHY bus there, and obstructed everywhere else, as the plan states (`doc/integration.rst`, `make test-views-lef`).
-- The project's own checks, each seen to fail on a planted bad input: floorplan and scan targets, layout figures (cell count, SLVT share, M7 band clear), clock skew and insertion at SS, TT and FF, scan shift through every chain of the final netlist, the four-state reset simulation, and the abstract's M7 band.
+- The project's own checks, each seen to fail on a planted bad input: floorplan and scan targets, layout figures, clock skew within every branch and insertion, the loop's reserve, scan shift through every chain, the four-state reset simulation, and the abstract's M7 band.
 
 Open (each with its figure in `signoff/pending`):
-- Slew: one net over the Liberty limit at SS (`signoff/pending`).
-- Clock skew: 67.4 ps at SS against 30 ps after three tree builds (`signoff/pending`, `runs/r2_clean_signoff.rst`).
-- The grant-and-pop loop keeps 71.6 ps at placement and is the worst setup path at sign-off (+5.4 ps), against the 80 ps reserve for ECO 1 (`signoff/pending`).
-- ECO 1 and ECO 2.
+- Slew on `scan_en` at the histogram gate clone, at SS.
+- Hold at FF on one SRAM input (an estimate).
+- Port registers 61.2 ps from the mean arrival, and clock-pin slew 121.6 ps at TT on four pins.
+- Clock skew of the ungated branch with the SRAM clock pins (69.2 ps at SS).
+- `runs/signoff.csv` still holds R2's figures.
+- ECO 1 and ECO 2 on the layout, their sign-off configurations and the release (`eco/` holds the patches, model and bench of both).
+- Room around the ring arbiters and the register block for the ECO cells was not reserved or measured.
 
 ## RTL freeze
 
-The RTL is frozen as of commit 5bcd8bc, the commit of run R2: the files in `rtl/` have not changed since commit e8d4d0c, and the bench covers 98.9% of their lines and 98.5% of their branches (sign-off coverage, run R2). CI runs coverage from here on. An RTL change now needs a reason from a report, a review or a failing test.
+The RTL was frozen at commit 5bcd8bc (run R2). Two changes followed, with the loop analysis as their reason: the arbiter's pointer from prefix ORs of the requests (commit e6f254f) and the slot's thermometer-coded queue level (commit 1547729). Each was read against the statement of work and both specifications (design review cases RA-1 to RA-10 and RS-1 to RS-10), and bench, coverage, mutants, equivalence and the RTL check ran again in R3. Any further RTL change needs a reason from a report, a review or a failing test. The ECOs change a copy of the sources only (`make eco-src`).
 
 ## Use
 
@@ -77,10 +83,12 @@ make signoff          # every stage to GDS, the hand-off views, signoff run sign
 | --- | --- |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `final` | one flow stage each, redone only when the content of its inputs changes |
 | `make views` | GDS, LEF, Liberty at SS, TT and FF, SPEF, netlists and SDC in `build/views/` |
-| `make check-floorplan`, `layout-figures`, `clock-skew`, `scan-shift`, `reset-xcheck` | the project's own checks; each has a `test-` target that must see it fail |
+| `make check-floorplan`, `layout-figures`, `clock-skew`, `loop-slack`, `scan-shift`, `reset-xcheck` | the project's own checks; each has a `test-` target that must see it fail |
+| `make hold-classes` | hold buffers of a database by the pin kind that they feed (a report) |
+| `make eco-src` | copies of the sources with the ECO patches applied, in `build/eco1/src` and `build/eco2/src` |
 | `make early`, `placed-figures`, `picture`, `bench` | early sign-off on the placed database, placed figures, the layout picture, the bench alone |
 
-Flow stages use 8 threads (`NUM_CORES`), detailed routing and the ECO stage 12 (`ROUTE_CORES`), and the sign-off run 12 (`SIGNOFF_CORES`). Detailed routing peaks at about 25 GB.
+Flow stages use 8 threads (`NUM_CORES`), detailed routing and the ECO stage 12 (`ROUTE_CORES`), and the sign-off run 12 (`SIGNOFF_CORES`). Detailed routing peaks at about 27 GB, so two cannot run side by side on a 47 GB machine. The stage stamps include the thread count: a flow target called with another `NUM_CORES` rebuilds its stages.
 
 Required tools: the sign-off command `signoff`, OpenROAD with OpenROAD-flow-scripts at `/opt/orfs/flow` and its ASAP7 platform, Yosys with `read_slang`, Verilator 5, Icarus Verilog 13, KLayout with its Python module, and GNU make. Only `signoff` signs off: a result counts as signed off only with SIGNOFF PASS.
 
