@@ -147,7 +147,11 @@ as CI at 8 threads. The own checks of ``make signoff`` then rebuilt those
 stages at 8 threads again for the floorplan check; the final database and the
 sign-off run above are not affected.
 
-Not run or not checked: the own checks that ``make signoff`` runs after the
-sign-off command (the loop, clock skew and hold counts above were run by
-hand on the same database with the same targets), and ``signoff run
---record`` on this layout.
+Own checks of ``make signoff`` on the same database: floorplan, layout
+figures (56,692 cells in the final layout, SLVT 5.6%, no M7 shape in the
+band), loop slack, scan shift through all nine chains (1,176 flops each and
+80), the four-state reset simulation and the abstract's band pass, and each
+test that plants a bad input sees its check fail. Clock skew fails on the
+ungated branch, as above; that run still had an empty pending list.
+
+Not run: ``signoff run --record`` on this layout.

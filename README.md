@@ -18,11 +18,11 @@ The design is **not signed off**. The latest layout is run R3, `make signoff` fr
 | port registers against the mean clock arrival | sign-off `clocks`, 50 ps | **61.2 ps**, 15 of 447 over, open | R3 |
 | ring throughput | >= 4000 records per 1000 cycles | 4000 | bench `test=workload` |
 | sample flag latency | <= 4 cycles after accept | 3 cycles, every run | bench |
-| cells (placed, after repair, no taps) | about 50,000 (checked as 45,000 to 55,000) | 51,577 placed; 52,947 synthesized | R3 |
+| cells (placed, after repair, no taps) | about 50,000 (checked as 45,000 to 55,000) | 51,577 placed; 52,947 synthesized; 56,692 in the final layout | R3 |
 | outline | 1.8:1, west and east long; die area 29,800 to 29,900 um2 | core 127.170 x 228.960 um (1.800), die 129.330 x 231.120 um = 29,891 um2, fixed since the RTL freeze | R3 |
 | utilization | 46% | 47.6% placed, before the clock tree | R3 |
-| SLVT share | <= 25% of cells | 5.4% placed | R3 |
-| M7 band | one third of the core width, east, kept clear | kept clear (router blockage; R2's layout figures check) | R2 |
+| SLVT share | <= 25% of cells | 5.6% of the final cells | R3 |
+| M7 band | one third of the core width, east, kept clear | x 85.860 to 128.250 um, no M7 wire or via inside | R3 |
 | scan chains | 0 to 7 on `mc_clk` within 5%, 8 on `cfg_clk` | 1,176 flops each, chain 8 with 80 | R3 |
 | hold buffers | few on scan inputs | 2,878, of them 955 on scan inputs only (R2: 7,057 and 5,270) | R3 |
 | clock skew within every gated branch | 30 ps at SS, TT, FF | gated branches within 30 ps; **ungated with the SRAMs 69.2, 53.5, 48.6 ps**, open | R3 |
