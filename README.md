@@ -8,7 +8,7 @@ The picture shows the final layout of run R3: logic (light blue), flops (dark bl
 
 ## Status
 
-The design is **not signed off**. The latest layout is run R3, `make signoff` from a clean checkout of commit 20efe62 (`runs/r3_closure.rst`). The sign-off command gives SIGNOFF FAIL on it: 25 checks pass and four fail, each listed with its figure in `signoff/pending`, so the same run with the list in place reports them as open. R3 closed the grant-and-pop loop's reserve for ECO 1 (87.0 ps at sign-off against 80 ps) and cut the hold buffers from 7,057 to 2,878, but its clock corrections brought new misses: two slow pins on `scan_en` at a gate clone, one SRAM hold path 9.3 ps short at FF, the port registers 61.2 ps from the mean clock arrival and four clock pins over the TT slew limit. The ECO revisions have patches, model and bench (`eco/`), and are not built on a layout yet. Figures below come from the runs named in `runs/`; the commits after 20efe62 change documents, records and the pending list only, apart from the ECO patches, which the base does not read.
+The design is **not signed off**. The latest layout is run R3, `make signoff` from a clean checkout of commit 20efe62 (`runs/r3_closure.rst`). The sign-off command gives SIGNOFF FAIL on it: 25 checks pass and four fail, each now listed with its figure in `signoff/pending`; a sign-off run with that list in place has not been made. Of the own checks only the clock skew fails. R3 closed the grant-and-pop loop's reserve for ECO 1 (87.0 ps at sign-off against 80 ps) and cut the hold buffers from 7,057 to 2,878, but its clock corrections brought new misses: two slow pins on `scan_en` at a gate clone, one SRAM hold path 9.3 ps short at FF, the port registers 61.2 ps from the mean clock arrival and four clock pins over the TT slew limit. The ECO revisions have patches, model and bench (`eco/`), and are not built on a layout yet. Figures below come from the runs named in `runs/`; the commits after 20efe62 change documents, records and the pending list only, apart from the ECO patches, which the base does not read.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
