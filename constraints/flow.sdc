@@ -23,3 +23,13 @@ foreach pattern {g_slot*.u_slot.read_hot* g_slot*.u_slot.level* g_ring*.u_arb.ab
   lappend eco1_clock_pins {*}[get_pins -of_objects $registers -filter "is_register_clock == 1"]
 }
 set_clock_uncertainty -setup 110 $eco1_clock_pins
+
+# SRAM HOLD MARGIN
+# Sign-off's fast-corner session gave the SRAM data inputs 10 to 12 ps less hold slack than the flow's session with
+# both corners (R2 +3.6 ps, R3 -9.3 ps against a flow margin of 3 ps), on views that exist at the typical corner
+# only. The flow repairs hold at the SRAM clock pins with 15 ps more uncertainty. Sign-off keeps the plain value.
+set sram_clock_pins [get_pins -of_objects [get_cells -hierarchical *u_macro] -filter "is_register_clock == 1"]
+if {![llength $sram_clock_pins]} {
+  error "SRAM hold margin: no SRAM clock pin found"
+}
+set_clock_uncertainty -hold 23 $sram_clock_pins

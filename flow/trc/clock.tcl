@@ -2,6 +2,30 @@
 # Sourced twice: before the tree is built (PRE_CTS_TCL) and after it (POST_CTS_TCL).
 set block [ord::get_db_block]
 
+# Registers split in two groups by location, each joining its nearest seed. Seeds listed in moving follow the
+# centre of their group.
+proc ::two_groups {sinks seeds moving} {
+  for {set round 0} {$round < 10} {incr round} {
+    set groups [list {} {}]
+    foreach sink $sinks {
+      set distances [lmap seed $seeds {
+        expr {abs([lindex $sink 0] - [lindex $seed 0]) + abs([lindex $sink 1] - [lindex $seed 1])}
+      }]
+      set side [expr {[lindex $distances 0] <= [lindex $distances 1] ? 0 : 1}]
+      lset groups $side [concat [lindex $groups $side] [list $sink]]
+    }
+    if {![llength [lindex $groups 0]] || ![llength [lindex $groups 1]]} {
+      return {}
+    }
+    foreach side $moving {
+      set group [lindex $groups $side]
+      lset seeds $side [list [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 0}]] / [llength $group]}] \
+        [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / [llength $group]}]]
+    }
+  }
+  return [list $groups $seeds]
+}
+
 if {![info exists ::trc_sram_clocks]} {
   # BEFORE THE TREE
   # The pin strips become soft, so that hold buffers may now go in front of the SRAM pins.
@@ -54,22 +78,9 @@ if {![info exists ::trc_sram_clocks]} {
       list {*}[lrange $sink 0 1] [expr {abs([lindex $sink 0] - [lindex $far 0]) + abs([lindex $sink 1] - [lindex $far 1])}]
     }]] 0]
     lappend seeds [lrange $other 0 1]
-    for {set round 0} {$round < 10} {incr round} {
-      set groups [list {} {}]
-      foreach sink $sinks {
-        set distances [lmap seed $seeds {
-          expr {abs([lindex $sink 0] - [lindex $seed 0]) + abs([lindex $sink 1] - [lindex $seed 1])}
-        }]
-        set side [expr {[lindex $distances 0] <= [lindex $distances 1] ? 0 : 1}]
-        lset groups $side [concat [lindex $groups $side] [list $sink]]
-      }
-      if {![llength [lindex $groups 0]] || ![llength [lindex $groups 1]]} break
-      set seeds [lmap group $groups {
-        list [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 0}]] / [llength $group]}] \
-          [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / [llength $group]}]
-      }]
-    }
-    if {![llength [lindex $groups 0]] || ![llength [lindex $groups 1]]} continue
+    set result [two_groups $sinks $seeds {0 1}]
+    if {![llength $result]} continue
+    lassign $result groups seeds
     lassign $seeds near far
     set apart [expr {double(abs([lindex $near 0] - [lindex $far 0]) + abs([lindex $near 1] - [lindex $far 1])) / $dbu}]
     set small [expr {[llength [lindex $groups 0]] <= [llength [lindex $groups 1]] ? 0 : 1}]
@@ -417,9 +428,9 @@ puts [format "Clock tree: mean register arrival %.1f ps" $mean]
 # LEAF BALANCE
 # The builder balances levels but not the wires below them. In R2 the ungated registers' leaves at the north
 # edge came 35 ps after those in the middle at SS, and such spreads count within a branch. Each leaf more than
-# TRC_LEAF_EARLY ps ahead of the latest leaf of its branch gets a clock buffer after its driver, about 20 ps.
-# A second round measures again and buffers the leaves that are still that far ahead. The SRAMs are placed in
-# their branch afterwards.
+# TRC_LEAF_EARLY ps ahead of the latest leaf of its branch gets a clock buffer after its driver, 25 to 35 ps at
+# SS. Up to two more rounds measure again and buffer the leaves that are still that far ahead. In R3 the leaves
+# that the builder had given a dummy load were left out, and the ungated branch kept 69 ps at sign-off.
 proc ::clock_branch {net} {
   for {set depth 0} {$depth < 64} {incr depth} {
     if {[llength [$net getBTerms]]} { return ungated }
@@ -452,18 +463,107 @@ proc ::clock_leaves {with_macros} {
     }
   }
   # A net that also drives clock buffers or gates is not a leaf: a buffer there would delay its whole subtree.
+  # The builder's dummy loads drive nothing and do not count.
   foreach net [dict keys $leaves] {
     foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set master [[$iterm getInst] getMaster]
-      if {![$master isBlock] && ![regexp {^(SDF|DFF)} [$master getName]]} {
-        dict unset leaves $net
-        break
-      }
+      if {![$iterm isInputSignal] || ![drives_clock [$iterm getInst]]} continue
+      dict unset leaves $net
+      break
     }
   }
   return $leaves
 }
+
+proc ::drives_clock {inst} {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [regexp {^(SDF|DFF)} [$master getName]]} { return 0 }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { return 1 }
+  }
+  return 0
+}
+
+# LONE REGISTERS AND LONG LEAVES
+# The builder hung u_regs.irq_ring, 100 um from the other ungated registers, straight on a level-3 net, where its
+# clock pin saw 121.6 ps of slew at TT in R3. Such a register gets a clock buffer of its own beside it. A leaf
+# whose farthest register lies more than TRC_LEAF_REACH um from its buffer is split in two by location, and the
+# far group gets a second buffer fed like the first: ring 1's read-data leaf reached 54 um and 67 ps at TT.
+proc ::register_distance {driver iterm} {
+  lassign [$driver getLocation] dx dy
+  lassign [[$iterm getInst] getLocation] x y
+  return [expr {double(abs($x - $dx) + abs($y - $dy)) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+set lone 0
+set split 0
+set buffer_master [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) 0]]
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver ""
+  set registers {}
+  set subtree 0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal]} {
+      set driver $inst
+    } elseif {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+      lappend registers $iterm
+    } elseif {[drives_clock $inst]} {
+      set subtree 1
+    }
+  }
+  if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]] || ![llength $registers]} continue
+
+  if {$subtree} {
+    foreach iterm $registers {
+      set inst [$iterm getInst]
+      set buffer [odb::dbInst_create $block $buffer_master "clkbuf_lone_$lone"]
+      set leaf [odb::dbNet_create $block "clknet_lone_$lone"]
+      $leaf setSigType CLOCK
+      $iterm disconnect
+      $iterm connect $leaf
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $leaf
+      $buffer setLocation {*}[$inst getLocation]
+      $buffer setPlacementStatus PLACED
+      puts "Clock tree: [$inst getName] on clkbuf_lone_$lone"
+      incr lone
+    }
+    continue
+  }
+
+  set far [tcl::mathfunc::max {*}[lmap iterm $registers { register_distance $driver $iterm }]]
+  if {$far <= $::env(TRC_LEAF_REACH) || [llength $registers] < 2} continue
+  set sinks [lmap iterm $registers { list {*}[[$iterm getInst] getLocation] $iterm }]
+  lassign [$driver getLocation] dx dy
+  set seeds [list [list $dx $dy] [lrange [lindex [lsort -real -decreasing -index 2 [lmap sink $sinks {
+    list {*}[lrange $sink 0 1] [expr {abs([lindex $sink 0] - $dx) + abs([lindex $sink 1] - $dy)}]
+  }]] 0] 0 1]]
+  # The near group keeps the existing buffer, so only the far group's seed moves.
+  set result [two_groups $sinks $seeds {1}]
+  if {![llength $result]} continue
+  lassign $result groups seeds
+  set buffer [odb::dbInst_create $block $buffer_master "clkbuf_split_$split"]
+  set leaf [odb::dbNet_create $block "clknet_split_$split"]
+  $leaf setSigType CLOCK
+  [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+  [$buffer findITerm Y] connect $leaf
+  foreach sink [lindex $groups 1] {
+    set iterm [lindex $sink 2]
+    $iterm disconnect
+    $iterm connect $leaf
+  }
+  $buffer setLocation {*}[lindex $seeds 1]
+  $buffer setPlacementStatus PLACED
+  puts [format "Clock tree: %s split, %d of %d registers on clkbuf_split_%d, farthest %.1f um" [$net getName] \
+    [llength [lindex $groups 1]] [llength $registers] $split $far]
+  incr split
+}
+if {$lone || $split} {
+  detailed_placement
+  estimate_parasitics -placement
+}
+puts "Clock tree: $lone lone registers buffered, $split long leaves split"
 
 proc ::branch_spreads {leaves} {
   set arrivals {}
@@ -488,43 +588,53 @@ proc ::branch_spreads {leaves} {
 set buffer_cell [lindex $::env(CTS_BUF_LIST) 0]
 set leaf_buffers 0
 puts "Clock tree: widest branch before leaf balance [branch_spreads [clock_leaves 1]]"
-for {set round 0} {$round < 2} {incr round} {
-  set leaves [clock_leaves 0]
-  set leaf_means {}
-  set branch_late {}
-  dict for {net pins} $leaves {
+
+# A clock buffer taken out again: its loads go back to its input net.
+proc ::unbuffer {buffer} {
+  set input [[$buffer findITerm A] getNet]
+  set output [[$buffer findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
+}
+
+# Each branch's target is its latest leaf before any balance buffer. A buffer that leaves its leaf farther from
+# the target than before, as one that overshoots it, is taken out again.
+proc ::leaf_means {} {
+  set means {}
+  dict for {net pins} [clock_leaves 0] {
     set branch [clock_branch $net]
     if {$branch eq "ungated" && [ungated_root $net] ne "mc_clk"} continue
-    set leaf_mean [mean_arrival $pins]
-    dict set leaf_means $net [list $branch $leaf_mean]
-    if {![dict exists $branch_late $branch] || $leaf_mean > [dict get $branch_late $branch]} {
-      dict set branch_late $branch $leaf_mean
-    }
+    dict set means $net [list $branch [mean_arrival $pins] $pins]
   }
-  dict for {net entry} $leaf_means {
-    lassign $entry branch leaf_mean
-    if {[dict get $branch_late $branch] - $leaf_mean < $::env(TRC_LEAF_EARLY)} continue
-    set output ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} { set output $iterm }
-    }
-    lassign [[$output getInst] getLocation] x y
-    insert_buffer -net [get_nets -of_objects [get_pins "[[$output getInst] getName]/[[$output getMTerm] getName]"]] \
-      -buffer_cell $buffer_cell -buffer_name leafbal_$leaf_buffers \
-      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-    lassign [split [lindex [dict get $leaves $net] 0] /] sink_inst sink_pin
-    [[[$block findInst $sink_inst] findITerm $sink_pin] getNet] setSigType CLOCK
-    incr leaf_buffers
-  }
-  estimate_parasitics -placement
+  return $means
 }
-puts "Clock tree: $leaf_buffers leaf balance buffers, widest branch now [branch_spreads [clock_leaves 1]]"
+
+proc ::branch_targets {} {
+  set targets {}
+  dict for {net entry} [leaf_means] {
+    lassign $entry branch leaf_mean
+    if {![dict exists $targets $branch] || $leaf_mean > [dict get $targets $branch]} {
+      dict set targets $branch $leaf_mean
+    }
+  }
+  return $targets
+}
+
+set targets [branch_targets]
 
 # SRAM FEED
 # The wire from an SRAM's buffer to its clock pin is up to 80 um long, and its RC delay made the ring banks up to
 # 70 ps late at SS. Each SRAM buffer is fed either where it hangs or one level up the tree, with up to two more
-# clock buffers after it where the level above is early, whichever brings its pins nearest the mean arrival of
-# the ungated registers, the branch that the SRAMs belong to.
+# clock buffers after it where the level above is early, whichever brings its pins nearest the middle of the
+# window that the leaf balance leaves the ungated registers in. The SRAMs load the upper levels of the tree, so
+# they are fed before the leaves are balanced: fed afterwards, they spread the balanced ungated leaves from 28 to
+# 46 ps.
 proc ::sram_delay {sram index} {
   set block [ord::get_db_block]
   set output [[$sram findITerm Y] getNet]
@@ -545,20 +655,8 @@ proc ::sram_delay {sram index} {
   return $buffer
 }
 
-proc ::sram_undelay {buffer} {
-  set input [[$buffer findITerm A] getNet]
-  set output [[$buffer findITerm Y] getNet]
-  foreach iterm [$output getITerms] {
-    if {[$iterm isInputSignal]} {
-      $iterm disconnect
-      $iterm connect $input
-    }
-  }
-  odb::dbInst_destroy $buffer
-  odb::dbNet_destroy $output
-}
 
-set mean [mean_arrival [clock_sinks $clock_net 0]]
+set mean [expr {[dict get $targets ungated] - $::env(TRC_LEAF_EARLY) / 2.0}]
 foreach inst [$block getInsts] {
   if {![string match clkbuf_sram_* [$inst getName]] || [string match *_delay_* [$inst getName]]} continue
   set input [$inst findITerm A]
@@ -584,7 +682,7 @@ foreach inst [$block getInsts] {
     estimate_parasitics -placement
     set late [expr {[mean_arrival $pins] - $mean}]
     if {abs($late) >= abs($late_above)} {
-      sram_undelay [lindex $delays end]
+      unbuffer [lindex $delays end]
       set delays [lrange $delays 0 end-1]
       estimate_parasitics -placement
       break
@@ -596,13 +694,117 @@ foreach inst [$block getInsts] {
       [$inst getName] [$above getName] [llength $delays] $late_above $late_here]
   } else {
     foreach buffer [lreverse $delays] {
-      sram_undelay $buffer
+      unbuffer $buffer
     }
     $input disconnect
     $input connect $here
     estimate_parasitics -placement
     puts [format "Clock tree: %s stays on %s, %+.1f ps from the mean" [$inst getName] [$here getName] $late_here]
   }
+}
+
+puts "Clock tree: SRAMs fed, widest branch now [branch_spreads [clock_leaves 0]] (registers)"
+
+# LEAF BALANCE ROUNDS
+set targets [branch_targets]
+for {set round 0} {$round < 3} {incr round} {
+  set inserted {}
+  dict for {net entry} [leaf_means] {
+    lassign $entry branch leaf_mean pins
+    set early [expr {[dict get $targets $branch] - $leaf_mean}]
+    if {$early < $::env(TRC_LEAF_EARLY)} continue
+    set output ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set output $iterm }
+    }
+    lassign [[$output getInst] getLocation] x y
+    insert_buffer -net [get_nets -of_objects [get_pins "[[$output getInst] getName]/[[$output getMTerm] getName]"]] \
+      -buffer_cell $buffer_cell -buffer_name leafbal_$leaf_buffers \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    lassign [split [lindex $pins 0] /] sink_inst sink_pin
+    [[[$block findInst $sink_inst] findITerm $sink_pin] getNet] setSigType CLOCK
+    lappend inserted [list $net $early $pins]
+    incr leaf_buffers
+  }
+  if {![llength $inserted]} break
+  estimate_parasitics -placement
+
+  set removed 0
+  foreach entry $inserted {
+    lassign $entry net early pins
+    set leaf_mean [mean_arrival $pins]
+    set miss [expr {abs([dict get $targets [clock_branch $net]] - $leaf_mean)}]
+    if {$miss <= $early} continue
+    # The buffer is the only load of the old leaf net, and drives the leaf's registers.
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} { set buffer [$iterm getInst] }
+    }
+    unbuffer $buffer
+    incr removed
+    incr leaf_buffers -1
+  }
+  if {$removed} {
+    estimate_parasitics -placement
+  }
+  puts "Clock tree: leaf balance round $round, [expr {[llength $inserted] - $removed}] buffers kept, $removed taken out"
+}
+puts "Clock tree: $leaf_buffers leaf balance buffers, widest branch now [branch_spreads [clock_leaves 0]] (registers)"
+
+# SRAM TRIM
+# The SRAM buffers load the trunk, and the leaf balance then moves the registers later, so that the SRAM pins came
+# out 20 ps early. Each SRAM chain gets up to two more delay buffers, or one fewer, where that brings its pins
+# nearer the ungated registers' mean. These buffers drive the SRAM pins alone and leave the registers as they are.
+proc ::sram_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} {
+      lappend pins "[$inst getName]/[[$iterm getMTerm] getName]"
+    } elseif {[regexp {^BUF} [[$inst getMaster] getName]]} {
+      lappend pins {*}[sram_pins [[$inst findITerm Y] getNet]]
+    }
+  }
+  return $pins
+}
+
+set mean [mean_arrival [clock_sinks $clock_net 0]]
+foreach inst [$block getInsts] {
+  if {![regexp {^clkbuf_sram_[0-9]+$} [$inst getName]]} continue
+  set pins [sram_pins [[$inst findITerm Y] getNet]]
+  set late [expr {[mean_arrival $pins] - $mean}]
+  set delays [lsort [lmap buffer [$block getInsts] {
+    if {[string match "[$inst getName]_delay_*" [$buffer getName]]} { $buffer getName } else continue
+  }]]
+  set before $late
+  for {set step 0} {$step < 2} {incr step} {
+    if {$late < -8.0} {
+      set buffer [sram_delay $inst [llength $delays]_trim]
+      estimate_parasitics -placement
+      set now [expr {[mean_arrival $pins] - $mean}]
+      if {abs($now) >= abs($late)} {
+        unbuffer $buffer
+        estimate_parasitics -placement
+        break
+      }
+      lappend delays [$buffer getName]
+    } elseif {$late > 8.0 && [llength $delays]} {
+      unbuffer [$block findInst [lindex $delays end]]
+      estimate_parasitics -placement
+      set now [expr {[mean_arrival $pins] - $mean}]
+      if {abs($now) >= abs($late)} {
+        sram_delay $inst [llength $delays]_back
+        estimate_parasitics -placement
+        break
+      }
+      set delays [lrange $delays 0 end-1]
+    } else {
+      break
+    }
+    set late $now
+  }
+  puts [format "Clock tree: %s trimmed to %d delay buffers, %+.1f ps from the ungated mean (%+.1f before)" \
+    [$inst getName] [llength $delays] $late $before]
 }
 
 # BRANCH BALANCE
@@ -632,9 +834,11 @@ foreach gate [$block getInsts] {
     [expr {$mean - [mean_arrival $pins]}]]
   incr added
 }
-puts "Clock tree: $added balance buffers"
+puts "Clock tree: $added balance buffers, widest branch now [branch_spreads [clock_leaves 0]] (registers)"
 
 # TIMING REPAIR
 repair_timing_helper
 detailed_placement
 estimate_parasitics -placement
+puts "Clock tree: after repair, widest branch [branch_spreads [clock_leaves 0]] (registers),\
+  [branch_spreads [clock_leaves 1]] (with the SRAMs)"

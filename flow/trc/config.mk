@@ -78,6 +78,8 @@ export TRC_GATE_CLONE_DISTANCE = 60
 # A leaf this many ps ahead of the latest leaf of its branch gets a balance buffer. It is about the buffer's own
 # delay at SS, so that no leaf passes the latest: at 15 ps two rounds drifted the ungated branch 50 ps later.
 export TRC_LEAF_EARLY = 25
+# A leaf whose farthest register lies more than this many um from its buffer is split in two.
+export TRC_LEAF_REACH = 50
 # Timing repair waits for the clock tree hook, which reads the constraints again against the built tree.
 export SKIP_CTS_REPAIR_TIMING = 1
 
