@@ -836,6 +836,50 @@ foreach gate [$block getInsts] {
 }
 puts "Clock tree: $added balance buffers, widest branch now [branch_spreads [clock_leaves 0]] (registers)"
 
+# UNGATED ROOT
+# The builder delays the ungated tree behind a chain of buffers to match the gated trees, and the leaf balance then
+# makes the ungated registers later still. In R4's first tree they came 40 ps after the mean of all registers at SS,
+# and the latest sink 302 ps after the clock port at TT. Buffers are taken out of that chain one at a time while
+# the ungated registers stay later than the mean by more than half a buffer's delay, about 11 ps at SS.
+proc ::root_chain {} {
+  # The path from an ungated leaf up to the port, and from the port down the buffers that drive one load each.
+  foreach net [dict keys [leaf_means]] {
+    if {[clock_branch $net] eq "ungated" && [ungated_root $net] eq "mc_clk"} break
+  }
+  set path {}
+  while {![llength [$net getBTerms]]} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} { return {} }
+    set path [linsert $path 0 $driver]
+    set net [[$driver findITerm A] getNet]
+  }
+  set chain {}
+  foreach buffer $path {
+    set loads 0
+    foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+      if {[$iterm isInputSignal]} { incr loads }
+    }
+    if {$loads != 1} break
+    lappend chain $buffer
+  }
+  return $chain
+}
+
+set removed 0
+while {$removed < 3} {
+  set chain [root_chain]
+  set late [expr {[mean_arrival [clock_sinks $clock_net 0]] - [mean_arrival [clock_sinks $clock_net 1]]}]
+  puts [format "Clock tree: ungated registers %+.1f ps from the mean, %d chain buffers" $late [llength $chain]]
+  if {$late < 11.0 || ![llength $chain]} break
+  unbuffer [lindex $chain 0]
+  estimate_parasitics -placement
+  incr removed
+}
+puts "Clock tree: $removed buffers taken out of the ungated root chain"
+
 # TIMING REPAIR
 repair_timing_helper
 detailed_placement
