@@ -26,7 +26,7 @@ RTL = $(or $(TRC_RTL),$(shell $(PYTHON_EXE) -c 'import json; print(" ".join(json
 
 SIGNOFF = signoff run signoff/trc.toml
 
-.PHONY: all synth floorplan place cts route eco final report-place report-cts check-floorplan test-check-floorplan early ci ci-function ci-flow clean-flow placed-figures picture signoff FORCE
+.PHONY: all synth floorplan place cts route eco final report-place report-cts check-floorplan test-check-floorplan early ci ci-function ci-eco ci-flow clean-flow placed-figures picture signoff FORCE
 
 all: place
 
@@ -143,6 +143,12 @@ ci:
 ci-function:
 	$(SIGNOFF) --only lock,design,bench,mutants,coverage
 	$(MAKE) --no-print-directory reset-xcheck test-reset-xcheck
+	$(MAKE) --no-print-directory ci-eco
+
+# The ECO revisions' function checks, on their patched copies of the sources.
+ci-eco: eco-src
+	signoff run signoff/trc_eco1.toml --only lock,design,bench --out build/signoff/trc_eco1_function
+	signoff run signoff/trc_eco2.toml --only lock,design,bench --out build/signoff/trc_eco2_function
 
 ci-flow:
 	$(MAKE) -j1 place

@@ -157,7 +157,7 @@ diff -ruN a/rtl/trc_ring_arb.sv b/rtl/trc_ring_arb.sv
    assign active = (|req) | stage_valid;
  
    // CLOCK GATE
-@@ -70,11 +68,57 @@
+@@ -70,11 +68,55 @@
      end
    end
  
@@ -174,10 +174,8 @@ diff -ruN a/rtl/trc_ring_arb.sv b/rtl/trc_ring_arb.sv
 +  logic                 final_any_above;
 +  logic                 finals_first;
 +
-+  always_comb begin
-+    for (int s = 0; s < NUM_SLOTS; s++) begin
-+      final_req[s] = req[s] & head_kind[s][2];
-+    end
++  for (genvar s = 0; s < NUM_SLOTS; s++) begin : g_final
++    assign final_req[s] = req[s] & head_kind[s][2];
 +  end
 +
 +  assign final_above = final_req & above;
@@ -217,7 +215,7 @@ diff -ruN a/rtl/trc_ring_arb.sv b/rtl/trc_ring_arb.sv
  
    always_ff @(posedge arb_clk) begin
      if (rst) begin
-@@ -111,5 +155,10 @@
+@@ -111,5 +153,10 @@
    assert property (@(posedge clk) disable iff (rst) (grant & (grant - 1'b1)) == '0);
    assert property (@(posedge clk) disable iff (rst) (grant & ~req) == '0);
    assert property (@(posedge clk) disable iff (rst) !(full && push));
