@@ -9,6 +9,17 @@ set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 
+# SRAM HOLD MARGIN
+# The constraints' own SRAM margin reached only the pins with clock-to-output arcs, so the histogram SRAMs' write
+# clocks went without it, and its hold-only setting left those pins with no setup uncertainty. Here every SRAM
+# clock pin gets both values, the hold one 15 ps above the clock's.
+set sram_clock_pins [get_pins -hierarchical {*u_macro/clk *u_macro/rclk *u_macro/wclk}]
+if {[llength $sram_clock_pins] != 12} {
+  error "SRAM hold margin: [llength $sram_clock_pins] SRAM clock pins found, not 12"
+}
+set_clock_uncertainty -setup 30 $sram_clock_pins
+set_clock_uncertainty -hold 23 $sram_clock_pins
+
 # EXTRACTED PARASITICS
 # The platform has one set of extraction rules, so both corners read the same parasitics.
 read_spef -corner slow $::env(RESULTS_DIR)/5_4_eco_before.spef
