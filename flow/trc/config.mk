@@ -91,7 +91,9 @@ export MAX_ROUTING_LAYER = M7
 # ECO
 # Margins of the timing repair on the routed database, in ps, over the constraints' own uncertainty.
 export TRC_ECO_SETUP_MARGIN = 3
-export TRC_ECO_HOLD_MARGIN = 3
+# Sign-off's fast corner, timed in a session of its own, read a scan path 3.6 ps worse than this repair's session
+# with both corners (R4: +2.9 ps here, -0.7 ps at sign-off), so hold keeps more.
+export TRC_ECO_HOLD_MARGIN = 10
 # Slew and capacitance margin of the repair on the routed database, in percent of the limit.
 export TRC_ECO_SLEW_MARGIN = 15
 
