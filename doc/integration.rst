@@ -193,12 +193,58 @@ output, so a chain with an odd number of flops shifts its pattern out
 inverted. Each scan output has its own buffer after the last flop of its
 chain.
 
+Revisions
+=========
+
+Two revisions of the block are delivered on the same outline, pins and pin
+order. The base is the first stepping. The ECO revision carries ECO 1 and
+ECO 2 and is the second stepping. Both ECOs were made on the base's routed
+database, so the clock tree, the macros, the supply grid and every pin stay
+where the base has them. A chip built for one revision takes the other's
+views without a change at the floorplan or at the ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - item
+     - base
+     - ECO revision
+   * - arbitration near a full ring
+     - plain round robin among the requesting slots
+     - above 384 records in the ring, slots whose head record is FINAL are
+       granted first, in round-robin order among themselves
+   * - ``IRQ_STATUS[4]``
+     - reads 0
+     - ``SAMPLE_MISSED``, sticky, set when a sampled accept finds no free slot
+   * - ``IRQ_EN[4]``
+     - reads 0, writes are ignored
+     - ``MISSED_EN``, lets ``SAMPLE_MISSED`` raise ``irq_ring``
+   * - ``CMD[6]``
+     - no effect
+     - ``MISSED_CLEAR``, clears ``SAMPLE_MISSED``
+   * - registers
+     - as built
+     - two more flops in the register block, on existing clock leaves and in
+       the existing scan chains
+   * - ``irq_ring``
+     - ring watermarks
+     - ring watermarks, or ``SAMPLE_MISSED`` with ``MISSED_EN``
+
+Software tells the revisions apart by writing ``IRQ_EN[4]`` and reading it
+back. The interface specification of each revision gives the full behaviour.
+The timing views of the two revisions differ, since ECO 1 sits on the
+arbiters' one-cycle grant loop, so the chip must be timed with the views of
+the revision that it carries.
+
 Hand-off views
 ==============
 
 Both revisions are delivered, the base for the first stepping and the ECO
 revision for the next. ``make views`` writes the views of the base from the
-final database into ``build/views/``.
+final database into ``build/views/``, and ``make eco2-views`` those of the ECO
+revision into ``build/eco2/views/``, with the same file names. A chip picks a
+revision by the folder that it reads.
 
 .. list-table::
    :header-rows: 1

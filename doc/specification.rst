@@ -263,16 +263,30 @@ Several corrections follow the build, before timing repair:
 - Each SRAM gets its own clock buffer, halfway between the nearest ungated
   leaf buffer and the macro's clock pins. The wire to the macro is up to 80 um
   long, and its RC delay made the ring banks up to 85 ps late. The buffer
-  therefore moves one level up the tree wherever that brings the SRAM nearer
-  the mean register arrival.
+  therefore moves one level up the tree, with up to two delay buffers after it,
+  wherever that brings the SRAM nearer the middle of the window that the leaf
+  balance will leave the ungated registers in. The SRAMs load the upper levels
+  of the tree, so they are placed before the leaves are balanced.
 - Each scan chain keeps its flops and is ordered again by clock leaf, so that
   neighbours in a chain share a leaf and their shift paths need few hold
   buffers.
-- Within a branch, a leaf more than 15 ps ahead of the latest leaf gets a clock
-  buffer after its driver (about 20 ps), in two rounds measured apart. A net
-  that also drives clock buffers is not a leaf.
+- A register that the builder hangs on a net that also drives clock buffers
+  gets a clock buffer of its own beside it. A leaf whose farthest register is
+  more than 50 um from its buffer is split in two by location, and the far
+  group gets a second buffer on the same input.
+- Within a branch, a leaf more than 25 ps ahead of the branch's latest leaf
+  gets a clock buffer after its driver (25 to 35 ps at SS), in up to three
+  rounds measured apart. A buffer that leaves its leaf farther from the latest
+  leaf than before is taken out again. A net that also drives clock buffers is
+  not a leaf, and the builder's dummy loads do not count.
+- Each SRAM's own chain then gets one delay buffer more or fewer where that
+  brings its pins nearer the ungated registers' mean arrival.
 - A gate whose branch is then more than 15 ps early against the mean register
   arrival gets one clock buffer between its output and its subtree.
+- The builder delays the ungated tree behind a chain of single-load buffers to
+  match the gated trees. After the leaf balance that tree is late, so buffers
+  are taken out of the chain while the ungated registers' mean arrival is
+  more than 11 ps after the mean of all registers.
 
 The targets are 30 ps of skew within every gated branch at SS, TT and FF, with
 the ungated registers and the SRAM clock pins counted as one branch, and 300 ps
