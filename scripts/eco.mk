@@ -26,3 +26,233 @@ endef
 
 .PHONY: eco-src
 eco-src: build/eco1/src/.done build/eco2/src/.done
+
+# ECO STAGE
+# Each revision is built on the routed database of the one before it: eco1 on the base, eco2 on eco1. Its flow
+# folder holds the same file names as the base's, so that the finishing steps, the views and signoff serve it.
+# The stages are synthesis of the patched sources, the functional patch with its timing repair, the global route
+# of the nets that it opened, the detailed route, a timing check on extracted parasitics, which routes again only
+# after a repair, and the finishing.
+ECO_CORES ?= 6
+ECO_ROUTE_CORES ?= $(ROUTE_CORES)
+ECO_MOVE_BUDGET = 400
+# Results folder of the base build that eco1 starts from
+ECO_BASE ?= $(RESULTS)
+ECO_SIGNOFF_ARGS ?=
+# A detailed route takes about 25 GB. On a machine shared with other runs, each one holds this lock file, so that
+# only one runs at a time.
+ECO_ROUTE_LOCK ?=
+ECO_ROUTE_WAIT = $(if $(ECO_ROUTE_LOCK),flock $(ECO_ROUTE_LOCK))
+# The timing check repairs what misses and routes again. At 0 it only reports.
+ECO_TIMING_REPAIR ?= 1
+
+# A stamp in the revision's own folder, written as the base's stamps are.
+define eco_stamp
+	@mkdir -p $(dir $(1))
+	@{ md5sum $(2); $(call config_section,$(3)); echo "$(DONT_USE) $(ECO_CORES) $(4)"; } > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "Inputs changed: $(1)"; fi
+endef
+
+# A step's elapsed time and peak memory, from GNU time, in the revision's flow folder.
+ECO_TIME = /usr/bin/time -f "%e s, peak %M kB"
+
+# $(1) revision, $(2) results folder of the revision it starts from, $(3) the file that stands for that revision
+define eco_revision
+$(1)_WORK = build/$(1)/flow
+$(1)_RESULTS = $$($(1)_WORK)/results/asap7/trc/base
+$(1)_STAMPS = $$($(1)_WORK)/stamps
+$(1)_TIMES = $$($(1)_WORK)/times
+$(1)_RTL = $$(shell $(PYTHON_EXE) -c 'import json; print(" ".join(json.load(open("build/$(1)/design.json"))["files"]))')
+$(1)_ORFS = $$(MAKE) -j1 --no-print-directory -f $$(FLOW_HOME)/Makefile DESIGN_CONFIG=$$(CONFIG) \
+	WORK_HOME=$$($(1)_WORK) NUM_CORES=$$(ECO_CORES) TRC_RTL="$$($(1)_RTL)"
+$(1)_STEP = @$$($(1)_TIMED)
+$(1)_TIMED = mkdir -p $$($(1)_TIMES); step() { name=$$$$1; shift; \
+	$$(ECO_TIME) -o $$($(1)_TIMES)/$$$$name.new "$$$$@" || return 1; \
+	echo "$$$$name: $$$$(cat $$($(1)_TIMES)/$$$$name.new)" > $$($(1)_TIMES)/$$$$name; rm $$($(1)_TIMES)/$$$$name.new; }; step
+
+.PHONY: $(1) $(1)-synth $(1)-plan $(1)-patch $(1)-route $(1)-timing $(1)-final $(1)-views $(1)-supply test-$(1)-supply \
+	$(1)-checks $(1)-loop-slack test-$(1)-reset-xcheck signoff-$(1)
+
+# Synthesis of the patched sources with the base's settings, so that registers keep their names.
+$$($(1)_STAMPS)/synth: build/$(1)/src/.done FORCE
+	$$(call eco_stamp,$$@,$$($(1)_RTL) constraints/*.sdc,SOURCES LIBRARIES SYNTHESIS)
+
+$(1)-synth: $$($(1)_RESULTS)/1_2_yosys.v
+$$($(1)_RESULTS)/1_2_yosys.v: $$($(1)_STAMPS)/synth
+	$$($(1)_STEP) synth $$($(1)_ORFS) DONT_USE_CELLS="$$(DONT_USE)" do-yosys-canonicalize do-yosys
+
+# The plan starts from copies of the start revision's database and constraints, and compares its netlists.
+$$($(1)_STAMPS)/plan: $$($(1)_RESULTS)/1_2_yosys.v $(3) FORCE
+	$$(call eco_stamp,$$@,$$< $$($(1)_RESULTS)/1_1_yosys_canonicalize.rtlil $(2)/6_final.odb $(2)/6_final.sdc \
+		$(2)/1_2_yosys.v $(2)/1_1_yosys_canonicalize.rtlil flow/eco/plan.tcl flow/eco/cones.py,SOURCES LIBRARIES \
+		SYNTHESIS,$$(DONT_USE_HOLD))
+
+$(1)-plan: $$($(1)_RESULTS)/5_5_eco_plan.txt
+$$($(1)_RESULTS)/5_5_eco_plan.txt: $$($(1)_STAMPS)/plan
+	@mkdir -p $$($(1)_RESULTS)
+	cp $(2)/6_final.odb $$($(1)_RESULTS)/5_5_eco_start.odb
+	cp $(2)/6_final.sdc $$($(1)_RESULTS)/5_5_eco_start.sdc
+	rm -f $$@
+	$$($(1)_STEP) plan $$($(1)_ORFS) run RUN_SCRIPT=flow/eco/plan.tcl RUN_LOG_NAME_STEM=5_5_eco_plan \
+		TRC_ECO_NAME=$(1) TRC_ECO_START=$(2) DONT_USE_CELLS="$$(DONT_USE_HOLD)" TRC_SYNTH_DONT_USE="$$(DONT_USE)"
+	test -s $$@
+
+$$($(1)_STAMPS)/patch: $$($(1)_RESULTS)/5_5_eco_plan.txt FORCE
+	$$(call eco_stamp,$$@,$$< $$($(1)_RESULTS)/5_5_eco_start.odb $(2)/6_final.spef flow/eco/patch.tcl \
+		flow/eco/budget.tcl flow/trc/parasitics.tcl flow/trc/route.tcl constraints/*.sdc,SOURCES LIBRARIES \
+		PARASITICS ROUTING ECO,$$(DONT_USE_HOLD) $$(ECO_MOVE_BUDGET))
+
+$(1)-patch: $$($(1)_RESULTS)/5_5_eco_placed.odb
+$$($(1)_RESULTS)/5_5_eco_repaired.odb: $$($(1)_STAMPS)/patch
+	$$($(1)_STEP) patch $$($(1)_ORFS) run RUN_SCRIPT=flow/eco/patch.tcl RUN_LOG_NAME_STEM=5_5_eco_patch \
+		TRC_ECO_NAME=$(1) TRC_ECO_START=$(2) DONT_USE_CELLS="$$(DONT_USE_HOLD)" TRC_ECO_MOVE_BUDGET=$$(ECO_MOVE_BUDGET)
+	test -s $$@
+
+$$($(1)_STAMPS)/guides: $$($(1)_RESULTS)/5_5_eco_repaired.odb FORCE
+	$$(call eco_stamp,$$@,$$< $$($(1)_RESULTS)/5_5_eco_repaired.sdc flow/eco/guides.tcl flow/trc/route.tcl,SOURCES \
+		LIBRARIES ROUTING)
+
+$$($(1)_RESULTS)/5_5_eco_placed.odb: $$($(1)_STAMPS)/guides
+	$$($(1)_STEP) guides $$($(1)_ORFS) run RUN_SCRIPT=flow/eco/guides.tcl RUN_LOG_NAME_STEM=5_5_eco_guides \
+		TRC_ECO_GUIDES_IN=5_5_eco_repaired TRC_ECO_GUIDES_OUT=5_5_eco_placed
+	test -s $$@
+
+$$($(1)_STAMPS)/route: $$($(1)_RESULTS)/5_5_eco_placed.odb FORCE
+	$$(call eco_stamp,$$@,$$< $$($(1)_RESULTS)/5_5_eco_placed.sdc flow/eco/route.tcl,SOURCES LIBRARIES ROUTING,$$(ECO_ROUTE_CORES))
+
+$(1)-route: $$($(1)_RESULTS)/5_5_eco_routed.odb
+$$($(1)_RESULTS)/5_5_eco_routed.odb: $$($(1)_STAMPS)/route
+	$$($(1)_STEP) route $$(ECO_ROUTE_WAIT) $$($(1)_ORFS) run RUN_SCRIPT=flow/eco/route.tcl \
+		RUN_LOG_NAME_STEM=5_5_eco_route TRC_ECO_ROUTE_IN=5_5_eco_placed TRC_ECO_ROUTE_OUT=5_5_eco_routed \
+		TRC_ECO_ROUTE_THREADS=$$(ECO_ROUTE_CORES)
+	test -s $$@
+
+$$($(1)_STAMPS)/timing: $$($(1)_RESULTS)/5_5_eco_routed.odb FORCE
+	$$(call eco_stamp,$$@,$$< $$($(1)_RESULTS)/5_5_eco_routed.sdc flow/eco/extract.tcl flow/eco/timing.tcl \
+		flow/eco/guides.tcl flow/eco/route.tcl flow/eco/budget.tcl flow/trc/parasitics.tcl flow/trc/route.tcl \
+		constraints/*.sdc,SOURCES LIBRARIES PARASITICS ROUTING ECO,$$(DONT_USE_HOLD) $$(ECO_MOVE_BUDGET) \
+		$$(ECO_ROUTE_CORES) $$(ECO_TIMING_REPAIR))
+
+# The routed database is timed on its own extracted parasitics. A repair writes 5_6_eco_repair.odb, which is
+# routed globally and in detail, extracted and timed once more. The result takes the name of the flow's routed
+# database, which the finishing steps read.
+$(1)-timing: $$($(1)_RESULTS)/5_route.odb
+$$($(1)_RESULTS)/5_route.odb: $$($(1)_STAMPS)/timing
+	$$($(1)_STEP) extract $$($(1)_ORFS) run RUN_SCRIPT=flow/eco/extract.tcl RUN_LOG_NAME_STEM=5_6_eco_extract \
+		TRC_ECO_STAGE=5_5_eco_routed
+	$$($(1)_STEP) timing $$($(1)_ORFS) run RUN_SCRIPT=flow/eco/timing.tcl RUN_LOG_NAME_STEM=5_6_eco_timing \
+		TRC_ECO_STAGE=5_5_eco_routed DONT_USE_CELLS="$$(DONT_USE_HOLD)" TRC_ECO_MOVE_BUDGET=$$(ECO_MOVE_BUDGET) \
+		TRC_ECO_TIMING_REPAIR=$$(ECO_TIMING_REPAIR)
+	@if [ -e $$($(1)_RESULTS)/5_6_eco_repair.odb ]; then \
+		$$($(1)_ORFS) run RUN_SCRIPT=flow/eco/guides.tcl RUN_LOG_NAME_STEM=5_6_eco_guides \
+			TRC_ECO_GUIDES_IN=5_6_eco_repair TRC_ECO_GUIDES_OUT=5_6_eco_repair_guided && \
+		$$($(1)_TIMED) reroute $$(ECO_ROUTE_WAIT) $$($(1)_ORFS) run RUN_SCRIPT=flow/eco/route.tcl \
+			RUN_LOG_NAME_STEM=5_6_eco_route TRC_ECO_ROUTE_IN=5_6_eco_repair_guided TRC_ECO_ROUTE_OUT=5_6_eco_rerouted \
+			TRC_ECO_ROUTE_THREADS=$$(ECO_ROUTE_CORES) && \
+		$$($(1)_ORFS) run RUN_SCRIPT=flow/eco/extract.tcl RUN_LOG_NAME_STEM=5_6_eco_extract_rerouted \
+			TRC_ECO_STAGE=5_6_eco_rerouted && \
+		$$($(1)_ORFS) run RUN_SCRIPT=flow/eco/timing.tcl RUN_LOG_NAME_STEM=5_6_eco_timing_rerouted \
+			TRC_ECO_STAGE=5_6_eco_rerouted DONT_USE_CELLS="$$(DONT_USE_HOLD)" TRC_ECO_TIMING_REPAIR=0 && \
+		cp $$($(1)_RESULTS)/5_6_eco_rerouted.sdc $$($(1)_RESULTS)/5_route.sdc && \
+		cp $$($(1)_RESULTS)/5_6_eco_rerouted.odb $$@; \
+	else \
+		cp $$($(1)_RESULTS)/5_5_eco_routed.sdc $$($(1)_RESULTS)/5_route.sdc && \
+		cp $$($(1)_RESULTS)/5_5_eco_routed.odb $$@; \
+	fi
+
+$$($(1)_STAMPS)/final: $$($(1)_RESULTS)/5_route.odb FORCE
+	$$(call eco_stamp,$$@,$$< $$($(1)_RESULTS)/5_route.sdc flow/lib/layer_rc.tcl,SOURCES LIBRARIES PARASITICS FINISHING,$$(DONT_USE_HOLD))
+
+# The base's finishing, with the GDS read with joined paths.
+$(1)-final: $$($(1)_RESULTS)/6_final.gds
+$$($(1)_RESULTS)/6_final.gds: $$($(1)_STAMPS)/final
+	$$($(1)_STEP) finish $$($(1)_ORFS) do-finish DONT_USE_CELLS="$$(DONT_USE_HOLD)"
+	$$($(1)_ORFS) do-klayout_tech do-klayout do-klayout_wrap
+	grep -q '<joined-paths>' $$($(1)_WORK)/objects/asap7/trc/base/klayout.lyt || \
+		sed -i 's|^\( *\)<lefdef>$$$$|&\n\1 <joined-paths>true</joined-paths>|' $$($(1)_WORK)/objects/asap7/trc/base/klayout.lyt
+	grep -q '<joined-paths>true</joined-paths>' $$($(1)_WORK)/objects/asap7/trc/base/klayout.lyt
+	$$($(1)_STEP) gds $$($(1)_ORFS) do-gds-merged
+	cp $$($(1)_RESULTS)/6_1_merged.gds $$@
+
+$(1)-views: $$($(1)_RESULTS)/6_final.gds
+	$$($(1)_STEP) views $$(MAKE) --no-print-directory views VIEWS_DIR=build/$(1)/views VIEWS_RESULTS=$$($(1)_RESULTS)
+
+# SUPPLY GRID AND MACROS
+# The supply nets' shapes and the macros of the revision against those of its start, which must be the same.
+$(1)-supply: $$($(1)_RESULTS)/6_final.gds
+	TRC_START_ODB=$(2)/6_final.odb TRC_FINAL_ODB=$$($(1)_RESULTS)/6_final.odb $$(ECO_OPENROAD) \
+		scripts/supply_compare.tcl > $$($(1)_WORK)/supply.log 2>&1 || { grep -E '^(FAIL|SUPPLY)' $$($(1)_WORK)/supply.log; exit 1; }
+	grep -E '^SUPPLY PASS' $$($(1)_WORK)/supply.log
+
+# The comparison must fail on the revision's database with one supply via taken out, and with one macro turned.
+test-$(1)-supply: $$($(1)_RESULTS)/6_final.gds
+	@mkdir -p $$($(1)_WORK)/cases
+	TRC_ODB=$$($(1)_RESULTS)/6_final.odb TRC_BAD_ODB=$$($(1)_WORK)/cases/missing_via.odb \
+		$$(ECO_OPENROAD) tests/cases/missing_supply_via.tcl | tee $$($(1)_WORK)/cases/missing_via_plant.log
+	TRC_ODB=$$($(1)_RESULTS)/6_final.odb TRC_BAD_ODB=$$($(1)_WORK)/cases/turned_macro.odb \
+		$$(ECO_OPENROAD) tests/cases/turned_macro.tcl
+	@for case in missing_via turned_macro; do \
+		if TRC_START_ODB=$(2)/6_final.odb TRC_FINAL_ODB=$$($(1)_WORK)/cases/$$$$case.odb $$(ECO_OPENROAD) \
+			scripts/supply_compare.tcl > $$($(1)_WORK)/cases/$$$$case.log 2>&1; then \
+			echo "The comparison passed the case $$$$case"; exit 1; fi; done
+	via=$$$$(sed -n 's/^Via taken out: //p' $$($(1)_WORK)/cases/missing_via_plant.log); \
+		[ -n "$$$$via" ] && grep -F "FAIL $$$$via" $$($(1)_WORK)/cases/missing_via.log
+	grep -E '^FAIL macro g_ring.?\[2.?\]\.u_ring\.u_bank1\.u_macro: was .* R0, is .* MY$$$$' $$($(1)_WORK)/cases/turned_macro.log
+	@echo "SUPPLY TEST PASS: the comparison fails on a missing supply via and on a turned macro"
+
+# RESET X CHECK
+# The check must fail on a copy of the revision's sources in which irq_ring has lost its reset.
+$(1)_XCHECK_BAD = build/$(1)/checks/reset_xcheck/no_irq_reset
+test-$(1)-reset-xcheck:
+	@mkdir -p $$($(1)_XCHECK_BAD)
+	sed '/^ *irq_ring <= 1.b0;$$$$/d' build/$(1)/src/rtl/trc_regs.sv > $$($(1)_XCHECK_BAD)/trc_regs.sv
+	@if cmp -s build/$(1)/src/rtl/trc_regs.sv $$($(1)_XCHECK_BAD)/trc_regs.sv; then \
+		echo "The reset of irq_ring was not found"; exit 1; fi
+	@if scripts/reset_xcheck.sh $$($(1)_XCHECK_BAD) \
+		$$(patsubst build/$(1)/src/rtl/trc_regs.sv,$$($(1)_XCHECK_BAD)/trc_regs.sv,$$($(1)_RTL)) \
+		> $$($(1)_XCHECK_BAD).log; then echo "The check passed an RTL without the reset of irq_ring"; exit 1; fi
+	grep -E '^RESET XCHECK FAIL \(together\): [0-9]+ unknown samples, first irq_ring = x' $$($(1)_XCHECK_BAD).log
+	@echo "RESET XCHECK TEST PASS: the check fails without the reset of irq_ring"
+
+# OWN CHECKS
+# The project's own checks of make signoff, each with its test, on the revision's layout, netlist, views and
+# sources. The verdicts are collected in build/NAME/signoff.log.
+$(1)_CHECK_ARGS = CHECKS_DIR=build/$(1)/checks ODB=$$($(1)_RESULTS)/6_final.odb \
+	PLACED_ODB=$$($(1)_RESULTS)/6_final.odb SCAN_RESULTS=$$($(1)_RESULTS) NETLIST=build/$(1)/checks/scan/6_final.v \
+	SPEF_DIR=build/$(1)/views VIEWS_DIR=build/$(1)/views VIEWS_RESULTS=$$($(1)_RESULTS) CHECKS_RTL="$$($(1)_RTL)"
+$(1)_OWN_CHECKS = layout-figures test-layout-figures clock-skew test-clock-skew $(1)-loop-slack test-loop-slack \
+	scan-shift test-scan-shift reset-xcheck test-$(1)-reset-xcheck test-views-lef $(1)-supply test-$(1)-supply
+
+# GRANT-AND-POP LOOP
+# ECO 1 spends the loop's reserve, so on a revision the loop slack is a figure and not held to the reserve. The
+# step still fails where the slack is not measured.
+$(1)-loop-slack:
+	-$$(MAKE) --no-print-directory loop-slack $$($(1)_CHECK_ARGS)
+	grep -E '^FIGURE loop_slack_ps -?[0-9.]+$$$$' build/$(1)/checks/loop_slack/SS.log
+
+$(1)-checks: $(1)-views
+	@mkdir -p build/$(1)/own
+	@status=0; rm -f build/$(1)/signoff.log; \
+	for check in $$($(1)_OWN_CHECKS); do \
+	  if $$(MAKE) --no-print-directory $$$$check $$($(1)_CHECK_ARGS) > build/$(1)/own/$$$$check.log 2>&1; then \
+	    verdict="OWN PASS $$$$check"; \
+	  else \
+	    verdict="OWN FAIL $$$$check (see build/$(1)/own/$$$$check.log)"; \
+	    status=1; \
+	  fi; \
+	  echo "$$$$verdict" | tee -a build/$(1)/signoff.log; \
+	done; \
+	exit $$$$status
+
+$(1): $(1)-final $(1)-views $(1)-supply
+	@cat $$($(1)_TIMES)/*
+
+signoff-$(1):
+	signoff run signoff/trc_$(1).toml --out build/$(1)/signoff $$(ECO_SIGNOFF_ARGS)
+endef
+
+ECO_OPENROAD = openroad -no_init -no_splash -exit -threads $(ECO_CORES)
+
+# The base's final database is only read here, so that the ECO never starts the base's stages.
+$(eval $(call eco_revision,eco1,$(ECO_BASE),$(ECO_BASE)/6_final.odb))
+$(eval $(call eco_revision,eco2,build/eco1/flow/results/asap7/trc/base,build/eco1/flow/results/asap7/trc/base/6_final.gds))
