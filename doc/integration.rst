@@ -184,7 +184,7 @@ synchronizer flops are left out of the chains.
      - ``cfg_clk``
      - 80 flops
 
-These lengths are those of the stitched design of run R3. After the clock
+These lengths are those of the stitched design of run R5. After the clock
 tree is built, each chain keeps its flops and is ordered by clock leaf. Chain
 8 is shorter than the plan's estimate of about 200 because the ``cfg_clk``
 domain holds only the register port's front end. Twelve flops stay out of the chains,
@@ -283,13 +283,14 @@ Notes for the chip's timing:
 Status
 ======
 
-The base layout of run R3 passes 25 sign-off checks and fails four, each
-listed in ``signoff/pending``, and the block is not signed off. Two slow pins
-hang on ``scan_en`` at a clock gate clone, one SRAM input misses hold by
-9.3 ps at FF (an estimate on the typical-only view), the port registers lie
-up to 61.2 ps from the mean clock arrival against 50 ps, four clock pins
-exceed 60 ps of slew at TT, and the record of figures still holds run R2's.
-Insertion delay is 282.5 ps at TT against 300 ps. The static drop is 2.88% of
-the supply with the M9 pins as the only sources, and the chip's grid adds its
-own drop above those pins. The ECO revision has its RTL, model and bench
-patches but no layout yet.
+The base layout of run R5 is signed off: the sign-off command passes every
+check on it. The clock skew within one branch is 4.4 ps over the plan's
+30 ps target at SS, which the chip does not see at the ports: the port
+registers lie within 20.1 ps of their mean arrival against 50 ps. Insertion
+delay is 267.4 ps at TT against 300 ps. The static drop is 2.88% of the
+supply with the M9 pins as the only sources, and the chip's grid adds its own
+drop above those pins.
+
+The ECO revision has its RTL, specification, model and bench patches and
+passes its function checks on them, but has no layout or views yet, so the
+chip cannot take it in.

@@ -107,6 +107,30 @@ their typical-only views and is an estimate.
      - 0
      - 8,231
      - R3: closure run from a clean checkout
+   * - R4
+     - 12
+     - ``make signoff`` from a clean checkout
+     - 52,947
+     - 51,561
+     - +7.4 (sign-off)
+     - 0
+     - -0.7 (sign-off, one scan input at FF)
+     - 0
+     - 0
+     - 8,271
+     - R4 and R5: closure of the clock tree and the routed-database repair
+   * - R5
+     - 12
+     - R4's routed database, ECO stage at 10 ps of hold margin, sign-off
+     - 52,947
+     - 51,561
+     - +7.4 (sign-off)
+     - 0
+     - +2.8 (sign-off)
+     - 0
+     - 0
+     - 8,277
+     - R4 and R5: closure of the clock tree and the routed-database repair
 
 P2 and P3 were placed by the flow as it stood just before commit 7cef093.
 P4 is the same flow as committed there, rebuilt from a clean checkout by the
@@ -124,12 +148,10 @@ test.
 
 ``runs/signoff.csv`` holds the main sign-off figures that the ``record``
 check compares each run with. It is written by ``signoff run
-signoff/trc.toml --record``, here on the database of run R2, and is renewed
-the same way after a change that moves the figures. It has not been renewed
-on R3's layout, so the ``record`` check fails there on cell area and wire
-length.
+signoff/trc.toml --record``, here by the sign-off run of R5, and is renewed
+the same way after a change that moves the figures.
 
 ``runs/r3_loop_analysis.rst`` follows the grant-and-pop loop from P4 and R2
 to the fixes. ``make loop-slack`` gives the loop's slack at sign-off: 5.4 ps
-in R2 and 87.0 ps in R3; at placement (``make placed-figures``) it was
-71.6 ps in R2 and 143.6 ps in R3.
+in R2, 87.0 ps in R3 and 92.9 ps in R4; at placement (``make
+placed-figures``) it was 71.6 ps in R2, 143.6 ps in R3 and 87.0 ps in R4.

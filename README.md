@@ -4,61 +4,64 @@ Eschwegeite-TRC is the sampled request tracer of one DDR5 channel controller, in
 
 <img src="runs/trc_layout.png" width="220" alt="Final layout: logic in the west, ring banks in two columns at the east edge under the M7 band, histogram macros below the north edge">
 
-The picture shows the final layout of run R3: logic (light blue), flops (dark blue), clock gates (red), macros (grey) and the reserved M7 band (yellow).
+The picture shows the final layout of run R5: logic (light blue), flops (dark blue), clock gates (red), macros (grey) and the reserved M7 band (yellow).
 
 ## Status
 
-The design is **not signed off**. The latest layout is run R3, `make signoff` from a clean checkout of commit 20efe62 (`runs/r3_closure.rst`). The sign-off command gives SIGNOFF FAIL on it: 25 checks pass and four fail, each now listed with its figure in `signoff/pending`; a sign-off run with that list in place has not been made. Of the own checks only the clock skew fails. R3 closed the grant-and-pop loop's reserve for ECO 1 (87.0 ps at sign-off against 80 ps) and cut the hold buffers from 7,057 to 2,878, but its clock corrections brought new misses: two slow pins on `scan_en` at a gate clone, one SRAM hold path 9.3 ps short at FF, the port registers 61.2 ps from the mean clock arrival and four clock pins over the TT slew limit. The ECO revisions have patches, model and bench (`eco/`), and are not built on a layout yet. Figures below come from the runs named in `runs/`; the commits after 20efe62 change documents, records and the pending list only, apart from the ECO patches, which the base does not read.
+The base revision is **signed off**: run R5 gives `SIGNOFF PASS` on `signoff/trc.toml` (28 checks passed), from `make signoff` on the checkout of commit b6c166f with the stages built as `runs/r4_closure.rst` describes. The project's own checks pass except the clock skew within a branch, which stays open in `signoff/pending` after four different corrections: the ungated branch spreads 34.4 ps at SS and 30.1 ps at TT against 30 ps. The ECO revision is **not built**: its RTL, specification, model and bench patches and its sign-off configurations are in place and pass their function checks, and the physical ECO stage has run on R3's database only as far as detailed routing. The figures below come from R5 unless another run is named; later commits change documents and records only.
 
-| target | specification | measured | run |
+| target | specification | base (first stepping) | ECO revision (second stepping) |
 | --- | --- | --- | --- |
-| `mc_clk` setup, both modes, SS/TT/FF, extracted | slack >= 0 with 30 ps uncertainty, 5% OCV | +5.2 ps (`func`, SS, a bounded register-port crossing); `shift` met | R3 |
-| hold, both modes, every corner | slack >= 0 with 8 ps uncertainty | **-9.3 ps**, one SRAM input at FF (estimate), open | R3 |
-| grant-and-pop loop reserve for ECO 1 | 80 ps at SS, extracted, built tree | 87.0 ps (`make loop-slack`); 143.6 ps at placement | R3 |
-| port registers against the mean clock arrival | sign-off `clocks`, 50 ps | **61.2 ps**, 15 of 447 over, open | R3 |
-| ring throughput | >= 4000 records per 1000 cycles | 4000 | bench `test=workload` |
-| sample flag latency | <= 4 cycles after accept | 3 cycles, every run | bench |
-| cells (placed, after repair, no taps) | about 50,000 (checked as 45,000 to 55,000) | 51,577 placed; 52,947 synthesized; 56,692 in the final layout | R3 |
-| outline | 1.8:1, west and east long; die area 29,800 to 29,900 um2 | core 127.170 x 228.960 um (1.800), die 129.330 x 231.120 um = 29,891 um2, fixed since the RTL freeze | R3 |
-| utilization | 46% | 47.6% placed, before the clock tree | R3 |
-| SLVT share | <= 25% of cells | 5.6% of the final cells | R3 |
-| M7 band | one third of the core width, east, kept clear | x 85.860 to 128.250 um, no M7 wire or via inside | R3 |
-| scan chains | 0 to 7 on `mc_clk` within 5%, 8 on `cfg_clk` | 1,176 flops each, chain 8 with 80 | R3 |
-| hold buffers | few on scan inputs | 2,878, of them 955 on scan inputs only (R2: 7,057 and 5,270) | R3 |
-| clock skew within every gated branch | 30 ps at SS, TT, FF | gated branches within 30 ps; **ungated with the SRAMs 69.2, 53.5, 48.6 ps**, open | R3 |
-| clock insertion | 300 ps at TT | 282.5 ps | R3 |
-| clock-pin slew | sign-off: 60 ps at TT | **121.6 ps**, 4 pins, open | R3 |
-| slew, capacitance, fanout | Liberty and SDC limits | **2 pins** at 457.5 and 446.1 ps against 320 ps at SS, open | R3 |
-| static IR drop | <= 3% per rail | 2.88% (estimate, SRAM power from the stated figures) | R3 |
-| routing, DRC, LVS | clean | clean | R3 |
-| equivalence with the synthesized netlist and the RTL | proved | pass | R3 |
-| gate-level bench, random and all-ones starts | pass | pass on the synthesized and the final netlist | R3 |
-| RTL lines and branches covered | >= 90% | all lines; 278 of 279 branches (`trc_filter.sv:152` is reached by no functional input) | R3 |
-| mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 | R3 |
-| power on the workload | reported | 62.1 mW at TT (estimate, SRAM power from Liberty and the stated figures) | R3 |
+| `mc_clk` setup, both modes, SS/TT/FF, extracted | slack >= 0 with 30 ps uncertainty, 5% OCV | +7.4 ps (`func`, SS, a reset synchronizer to a clock gate's enable) | not built |
+| hold, both modes, every corner | slack >= 0 with 8 ps uncertainty | +2.8 ps (FF, a scan input) | not built |
+| grant-and-pop loop | 80 ps reserve in the base, for ECO 1 | 93.0 ps (`make loop-slack`) | ECO 1 spends it; setup +3.1 ps after the patch's repair on R3, on placement estimates for its new nets |
+| port registers against the mean clock arrival | 50 ps | 20.1 ps (FF) | not built |
+| clock-pin slew | 60 ps at TT | 42.4 ps | not built |
+| slew, capacitance | 320 ps, 23.04 fF | 270.7 ps, 12.5 fF | not built |
+| clock skew within every branch | 30 ps at SS, TT, FF | **34.4, 30.1, 29.0 ps** (ungated with the SRAMs), open; 77 of 79 branches within 30 ps | not built |
+| clock insertion | 300 ps at TT | 267.4 ps | not built |
+| ring throughput | >= 4000 records per 1000 cycles | 4000 (bench `test=workload`) | 4000 (bench on the patched sources) |
+| sample flag latency | <= 4 cycles after accept | 3 cycles, every run | bench passes on the patched sources |
+| ECO 1 function | FINAL ahead of STEP above 384 records | not in the base | bench 16 of 16 items on the patched sources (`make ci-eco`) |
+| ECO 2 function | sticky sample-missed status and its mask | not in the base | bench 16 of 16 items on the patched sources (`make ci-eco`) |
+| cells | about 50,000 (45,000 to 55,000 placed) | 51,561 placed; 52,947 synthesized; 56,965 in the final layout | ECO 1 on R3: 1,866 added, 1,180 removed |
+| moved instances | at most 400 per ECO | not applicable | ECO 1 on R3: 200 moved or resized (stage's count) |
+| outline | 1.8:1; die area 29,800 to 29,900 um2 | core 127.170 x 228.960 um, die 129.330 x 231.120 um = 29,891 um2 | the base's, frozen |
+| utilization | 46% | 47.5% placed | not built |
+| SLVT share | <= 25% of cells | 5.4% | not built |
+| M7 band | one third of the core width, east, kept clear | no M7 shape inside | not built |
+| scan chains | 0 to 7 within 5%, 8 on `cfg_clk` | 1,176 flops each, chain 8 with 80 | not built |
+| hold buffers | few on scan inputs | 3,051, of them 1,003 on scan inputs only | not built |
+| static IR drop | <= 3% per rail | 2.88% (estimate) | not built |
+| routing, DRC, LVS | clean | clean | not built |
+| equivalence, RTL check, gate-level bench | pass | pass | not built |
+| RTL lines and branches covered | >= 90% | all lines; 278 of 279 branches (`trc_filter.sv:152` is reached by no functional input) | lines 100% on the patched sources, measured before ECO 1's mask became a generate loop; not rerun |
+| mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 on the patched sources, measured before that change; not rerun |
+| power on the workload | reported | 62.8 mW at TT (estimate) | not built |
 
-SRAM paths rest on the macros' typical-only views, so their timing figures are estimates.
+SRAM paths rest on the macros' typical-only views, so their timing figures are estimates. Run records: `runs/r4_closure.rst` (R4 and R5), `runs/README.rst` (every run).
 
 ## Closed and open
 
 Closed:
-- Interface specification, design specification, integration notes and the design review table (`doc/`).
+- Interface specification, design specification, integration notes for both revisions and the design review table (`doc/`).
 - Full RTL at `NUM_SLOTS` 12, reference model and self-checking testbench with twelve runs, and a long bench for counter carries and the loss limit.
 - The flow to GDS, the timing ECO stage on the routed database, finishing, and the hand-off views (`make views`).
-- The grant-and-pop loop keeps 87.0 ps at sign-off (`runs/r3_loop_analysis.rst`).
+- The grant-and-pop loop keeps its 80 ps reserve for ECO 1 at sign-off (92.9 ps in R4, `make loop-slack`).
+- Slew at SS, clock-pin slew at TT and the port registers' distance from the mean arrival, each missed in R3 and met in R4 (`runs/r4_closure.rst`).
 - Hold buffers counted by endpoint and cut by ordering the scan chains by clock leaf (`make hold-classes`).
-- The `scan_out` name collision at its root in the clock-tree hook.
-- The abstract's M7 band: M7 open over the reserved band, since the chip routes the controller-to-PHY bus there, and obstructed everywhere else, as the plan states (`doc/integration.rst`, `make test-views-lef`).
-- The project's own checks, each seen to fail on a planted bad input: floorplan and scan targets, layout figures, clock skew within every branch and insertion, the loop's reserve, scan shift through every chain, the four-state reset simulation, and the abstract's M7 band.
+- The abstract's M7 band: M7 open over the reserved band, since the chip routes the controller-to-PHY bus there, and obstructed everywhere else (`doc/integration.rst`, `make test-views-lef`).
+- The project's own checks, each seen to fail on a planted bad input: floorplan and scan targets, layout figures, clock skew within every branch and insertion, the loop's reserve, scan shift through every chain, the four-state reset simulation, the abstract's M7 band, and for the ECO revisions the supply-grid and macro comparison.
+- ECO 1 and ECO 2 as patches to the RTL, specifications, model and bench (`eco/`), with their sign-off configurations; CI runs their function checks (`make ci-eco`).
 
-Open (each with its figure in `signoff/pending`):
-- Slew on `scan_en` at the histogram gate clone, at SS.
-- Hold at FF on one SRAM input (an estimate).
-- Port registers 61.2 ps from the mean arrival, and clock-pin slew 121.6 ps at TT on four pins.
-- Clock skew of the ungated branch with the SRAM clock pins (69.2 ps at SS).
-- `runs/signoff.csv` still holds R2's figures.
-- ECO 1 and ECO 2 on the layout, their sign-off configurations and the release (`eco/` holds the patches, model and bench of both).
+Open:
+- Clock skew within a branch: the ungated branch with the SRAM clock pins spreads 34.4 ps at SS and 30.1 ps at TT, and ring 0's write branch 31.5 ps at SS, against 30 ps. The leaf balance steps by one clock buffer on estimated wires; a finer step or a second balance on global-route parasitics is the next attempt.
+- The ECO revision: the physical ECO stage reached detailed routing of ECO 1 on R3's database and was stopped there to give the machine to the base runs; no ECO revision has a layout, views or a sign-off run. ECO 1 and ECO 2 on R5's database, `make signoff` for all three configurations, `signoff run --release` on each and release 1.0 are still to come.
+- ECO 1's patch costs about 137 cells per arbiter and no flop, against the plan's 60 gates and one flop (`eco/eco1/1_rtl.patch`, reason in its specification change).
+- The flow's constraints give the SRAM hold margin only to SRAM pins with clock-to-output arcs, and remove those pins' setup uncertainty in the flow; the ECO stage sets both on all 12 SRAM clock pins, which is what R5 was repaired with. The constraints themselves are to be corrected with the next full run.
+- `make signoff` builds the base only; the ECO revisions have their own targets (`make eco1`, `eco2`, `signoff-ecoN`, `ecoN-checks`).
 - Room around the ring arbiters and the register block for the ECO cells was not reserved or measured.
+- Repeated code between the ECO stage's patch and timing scripts and the base's routed-database repair (`duplicates` lists it) is not yet shared.
 
 ## RTL freeze
 
@@ -86,6 +89,8 @@ make signoff          # every stage to GDS, the hand-off views, signoff run sign
 | `make check-floorplan`, `layout-figures`, `clock-skew`, `loop-slack`, `scan-shift`, `reset-xcheck` | the project's own checks; each has a `test-` target that must see it fail |
 | `make hold-classes` | hold buffers of a database by the pin kind that they feed (a report) |
 | `make eco-src` | copies of the sources with the ECO patches applied, in `build/eco1/src` and `build/eco2/src` |
+| `make eco1`, `eco2` and their steps (`ecoN-synth`, `-plan`, `-patch`, `-route`, `-timing`, `-final`, `-views`, `-supply`, `-checks`, `signoff-ecoN`) | the ECO revisions on the routed database: ECO 1 on the base's (`ECO_BASE`), ECO 2 on ECO 1's; `ECO_ROUTE_LOCK` names a lock file that every detailed route holds |
+| `make ci-eco` | lock, design and bench of both ECO configurations on their patched sources |
 | `make early`, `placed-figures`, `picture`, `bench` | early sign-off on the placed database, placed figures, the layout picture, the bench alone |
 
 Flow stages use 8 threads (`NUM_CORES`), detailed routing and the ECO stage 12 (`ROUTE_CORES`), and the sign-off run 12 (`SIGNOFF_CORES`). Detailed routing peaks at about 27 GB, so two cannot run side by side on a 47 GB machine. The stage stamps include the thread count: a flow target called with another `NUM_CORES` rebuilds its stages.
