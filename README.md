@@ -58,7 +58,6 @@ Open:
 - Clock skew within a branch: the ungated branch with the SRAM clock pins spreads 34.4 ps at SS and 30.1 ps at TT, and ring 0's write branch 31.5 ps at SS, against 30 ps. The leaf balance steps by one clock buffer on estimated wires; a finer step or a second balance on global-route parasitics is the next attempt.
 - The ECO revision: the physical ECO stage reached detailed routing of ECO 1 on R3's database and was stopped there to give the machine to the base runs; no ECO revision has a layout, views or a sign-off run. ECO 1 and ECO 2 on R5's database, `make signoff` for all three configurations, `signoff run --release` on each and release 1.0 are still to come.
 - ECO 1's patch costs about 137 cells per arbiter and no flop, against the plan's 60 gates and one flop (`eco/eco1/1_rtl.patch`, reason in its specification change).
-- The flow's constraints give the SRAM hold margin only to SRAM pins with clock-to-output arcs, and remove those pins' setup uncertainty in the flow; the ECO stage sets both on all 12 SRAM clock pins, which is what R5 was repaired with. The constraints themselves are to be corrected with the next full run.
 - `make signoff` builds the base only; the ECO revisions have their own targets (`make eco1`, `eco2`, `signoff-ecoN`, `ecoN-checks`).
 - Room around the ring arbiters and the register block for the ECO cells was not reserved or measured.
 - Repeated code between the ECO stage's patch and timing scripts and the base's routed-database repair (`duplicates` lists it) is not yet shared.
