@@ -161,31 +161,70 @@ clean-flow:
 	rm -rf $(BUILD)/results $(BUILD)/logs $(BUILD)/objects $(BUILD)/reports $(STAMPS)
 
 # SIGN-OFF
-# Every stage that its inputs call for is rebuilt, to GDS and the hand-off views. The sign-off command then judges
-# the routed design, and the project's own measurements follow. An own check that fails while its key stands in
-# signoff/pending is reported as open, as the command does with its own rows. The verdicts are collected in
-# build/signoff.log.
+# Every stage that its inputs call for is rebuilt, to GDS and the hand-off views, for the base and both ECO
+# revisions: ECO 1 on the base's routed database and the ECO revision (ECO 1 and ECO 2) on ECO 1's. The sign-off
+# command then judges each revision in its own configuration, and the project's own measurements follow on each.
+# An own check that fails while its key stands in signoff/pending is reported as open, as the command does with its
+# own rows. The verdicts are collected in build/signoff.log (base) and build/NAME/signoff.log (revisions), and the
+# last lines of the run sum them up.
 SIGNOFF_CORES ?= 12
 # Each check comes with its test, which plants a bad input and must see the check fail.
 OWN_CHECKS = check-floorplan test-check-floorplan layout-figures test-layout-figures clock-skew test-clock-skew \
 	loop-slack test-loop-slack scan-shift test-scan-shift reset-xcheck test-reset-xcheck test-views-lef
 OWN_LOGS = build/own
+REVISIONS = eco1 eco2
 
-signoff: final views
-	@mkdir -p $(OWN_LOGS)
-	@status=0; \
-	$(SIGNOFF) -j $(SIGNOFF_CORES) 2>&1 | tee build/signoff.log || status=1; \
-	for check in $(OWN_CHECKS); do \
-	  if $(MAKE) --no-print-directory $$check NETLIST=$(SCAN_DIR)/6_final.v SPEF_DIR=$(VIEWS_DIR) \
-	    > $(OWN_LOGS)/$$check.log 2>&1; then \
+# $(1) file of verdicts, $(2) folder of the checks' logs, $(3) checks, $(4) their arguments. Fails if one fails
+# that is not pending.
+define own_checks
+	@mkdir -p $(2); status=0; \
+	for check in $(3); do \
+	  if $(MAKE) --no-print-directory $$check $(4) > $(2)/$$check.log 2>&1; then \
 	    verdict="OWN PASS $$check"; \
 	  elif grep -qE "^$$check[[:space:]]" signoff/pending 2>/dev/null; then \
 	    verdict="OWN OPEN $$check (listed in signoff/pending)"; \
 	  else \
-	    verdict="OWN FAIL $$check (see $(OWN_LOGS)/$$check.log)"; \
+	    verdict="OWN FAIL $$check (see $(2)/$$check.log)"; \
 	    status=1; \
 	  fi; \
-	  echo "$$verdict" | tee -a build/signoff.log; \
+	  echo "$$verdict" | tee -a $(1); \
+	done; \
+	exit $$status
+endef
+
+.PHONY: signoff-base own-checks $(addprefix signoff-all-,$(REVISIONS)) release
+
+# The base's sign-off run and own checks, on what is built.
+signoff-base:
+	@rm -f build/signoff.log
+	$(SIGNOFF) -j $(SIGNOFF_CORES) 2>&1 | tee build/signoff.log
+
+own-checks:
+	$(call own_checks,build/signoff.log,$(OWN_LOGS),$(OWN_CHECKS),NETLIST=$(SCAN_DIR)/6_final.v SPEF_DIR=$(VIEWS_DIR))
+
+signoff: final views $(REVISIONS)
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-base || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	for revision in $(REVISIONS); do \
+	  $(MAKE) --no-print-directory signoff-all-$$revision || status=1; \
+	done; \
+	echo "== base: $$(grep -E '^SIGNOFF ' build/signoff.log | tail -1)"; \
+	grep -cE '^OWN (FAIL|OPEN)' build/signoff.log | sed 's/^/== base: own checks failed or open: /'; \
+	for revision in $(REVISIONS); do \
+	  echo "== $$revision: $$(grep -E '^SIGNOFF ' build/$$revision/signoff.log | tail -1)"; \
+	  grep -cE '^OWN (FAIL|OPEN)' build/$$revision/signoff.log | sed "s/^/== $$revision: own checks failed or open: /"; \
+	done; \
+	exit $$status
+
+# The release bars of the command on each configuration, on what make signoff built. Nothing may be open.
+release:
+	@status=0; \
+	signoff run signoff/trc.toml --release -j $(SIGNOFF_CORES) --out build/release/trc 2>&1 | tee build/release_trc.log \
+		|| status=1; \
+	for revision in $(REVISIONS); do \
+	  signoff run signoff/trc_$$revision.toml --release -j $(SIGNOFF_CORES) --out build/release/trc_$$revision 2>&1 | \
+		tee build/release_trc_$$revision.log || status=1; \
 	done; \
 	exit $$status
 

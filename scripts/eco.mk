@@ -70,7 +70,7 @@ $(1)_TIMED = mkdir -p $$($(1)_TIMES); step() { name=$$$$1; shift; \
 	$$(ECO_TIME) -o $$($(1)_TIMES)/$$$$name.new "$$$$@" || return 1; \
 	echo "$$$$name: $$$$(cat $$($(1)_TIMES)/$$$$name.new)" > $$($(1)_TIMES)/$$$$name; rm $$($(1)_TIMES)/$$$$name.new; }; step
 
-.PHONY: $(1) $(1)-synth $(1)-plan $(1)-patch $(1)-route $(1)-timing $(1)-final $(1)-views $(1)-supply test-$(1)-supply \
+.PHONY: $(1) signoff-all-$(1) $(1)-checks-append $(1)-synth $(1)-plan $(1)-patch $(1)-route $(1)-timing $(1)-final $(1)-views $(1)-supply test-$(1)-supply \
 	$(1)-checks $(1)-loop-slack test-$(1)-reset-xcheck signoff-$(1)
 
 # Synthesis of the patched sources with the base's settings, so that registers keep their names.
@@ -231,24 +231,24 @@ $(1)-loop-slack:
 	grep -E '^FIGURE loop_slack_ps -?[0-9.]+$$$$' build/$(1)/checks/loop_slack/SS.log
 
 $(1)-checks: $(1)-views
-	@mkdir -p build/$(1)/own
-	@status=0; rm -f build/$(1)/signoff.log; \
-	for check in $$($(1)_OWN_CHECKS); do \
-	  if $$(MAKE) --no-print-directory $$$$check $$($(1)_CHECK_ARGS) > build/$(1)/own/$$$$check.log 2>&1; then \
-	    verdict="OWN PASS $$$$check"; \
-	  else \
-	    verdict="OWN FAIL $$$$check (see build/$(1)/own/$$$$check.log)"; \
-	    status=1; \
-	  fi; \
-	  echo "$$$$verdict" | tee -a build/$(1)/signoff.log; \
-	done; \
-	exit $$$$status
+	@rm -f build/$(1)/signoff.log
+	$$(call own_checks,build/$(1)/signoff.log,build/$(1)/own,$$($(1)_OWN_CHECKS),$$($(1)_CHECK_ARGS))
 
 $(1): $(1)-final $(1)-views $(1)-supply
 	@cat $$($(1)_TIMES)/*
 
 signoff-$(1):
-	signoff run signoff/trc_$(1).toml --out build/$(1)/signoff $$(ECO_SIGNOFF_ARGS)
+	signoff run signoff/trc_$(1).toml -j $$(SIGNOFF_CORES) --out build/$(1)/signoff $$(ECO_SIGNOFF_ARGS)
+
+# The revision's sign-off run and own checks, with their verdicts in build/NAME/signoff.log.
+signoff-all-$(1): $(1)-views
+	@mkdir -p build/$(1)
+	$$(MAKE) --no-print-directory signoff-$(1) 2>&1 | tee build/$(1)/signoff_command.log; \
+		status=$$$$?; cp build/$(1)/signoff_command.log build/$(1)/signoff.log; \
+		$$(MAKE) --no-print-directory $(1)-checks-append || status=1; exit $$$$status
+
+$(1)-checks-append:
+	$$(call own_checks,build/$(1)/signoff.log,build/$(1)/own,$$($(1)_OWN_CHECKS),$$($(1)_CHECK_ARGS))
 endef
 
 ECO_OPENROAD = openroad -no_init -no_splash -exit -threads $(ECO_CORES)
