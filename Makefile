@@ -192,7 +192,8 @@ define own_checks
 	exit $$status
 endef
 
-.PHONY: signoff-base own-checks $(addprefix signoff-all-,$(REVISIONS)) release
+.PHONY: signoff-base own-checks verdict-base $(addprefix verdict-,$(REVISIONS)) $(addprefix signoff-all-,$(REVISIONS)) \
+	release
 
 # The base's sign-off run and own checks, on what is built.
 signoff-base:
@@ -202,18 +203,26 @@ signoff-base:
 own-checks:
 	$(call own_checks,build/signoff.log,$(OWN_LOGS),$(OWN_CHECKS),NETLIST=$(SCAN_DIR)/6_final.v SPEF_DIR=$(VIEWS_DIR))
 
-signoff: final views $(REVISIONS)
+# Each configuration's verdict is written to build/verdicts/NAME and never stops the run, so that with make -j2 the
+# sign-off of one revision runs beside the build of the next. The sum at the end fails if one of them failed.
+VERDICTS = build/verdicts
+verdict-base: final views
+	@mkdir -p $(VERDICTS); rm -f $(VERDICTS)/base
+	@if $(MAKE) --no-print-directory signoff-base && $(MAKE) --no-print-directory own-checks; then \
+		echo pass > $(VERDICTS)/base; else echo fail > $(VERDICTS)/base; fi
+
+verdict-eco1: eco1
+verdict-eco2: eco2
+$(addprefix verdict-,$(REVISIONS)): verdict-%:
+	@mkdir -p $(VERDICTS); rm -f $(VERDICTS)/$*
+	@if $(MAKE) --no-print-directory signoff-all-$*; then echo pass > $(VERDICTS)/$*; else echo fail > $(VERDICTS)/$*; fi
+
+signoff: verdict-base $(addprefix verdict-,$(REVISIONS))
 	@status=0; \
-	$(MAKE) --no-print-directory signoff-base || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
-	for revision in $(REVISIONS); do \
-	  $(MAKE) --no-print-directory signoff-all-$$revision || status=1; \
-	done; \
-	echo "== base: $$(grep -E '^SIGNOFF ' build/signoff.log | tail -1)"; \
-	grep -cE '^OWN (FAIL|OPEN)' build/signoff.log | sed 's/^/== base: own checks failed or open: /'; \
-	for revision in $(REVISIONS); do \
-	  echo "== $$revision: $$(grep -E '^SIGNOFF ' build/$$revision/signoff.log | tail -1)"; \
-	  grep -cE '^OWN (FAIL|OPEN)' build/$$revision/signoff.log | sed "s/^/== $$revision: own checks failed or open: /"; \
+	for name in base $(REVISIONS); do \
+	  log=$$([ $$name = base ] && echo build/signoff.log || echo build/$$name/signoff.log); \
+	  echo "== $$name: $$(grep -E '^SIGNOFF ' $$log | tail -1); own checks: $$(grep -cE '^OWN PASS' $$log) passed, $$(grep -cE '^OWN OPEN' $$log) open, $$(grep -cE '^OWN FAIL' $$log) failed"; \
+	  grep -qx pass $(VERDICTS)/$$name || status=1; \
 	done; \
 	exit $$status
 
