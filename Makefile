@@ -4,8 +4,12 @@ SHELL := /bin/bash
 FLOW_HOME ?= /opt/orfs/flow
 PYTHON_EXE ?= /opt/eda/bin/python3
 NUM_CORES ?= 8
-# Detailed routing is most of the run. At 8 threads it took 21 GB.
+# Detailed routing is most of the run. At 8 threads it took 21 GB, at 12 threads 27 GB.
 ROUTE_CORES ?= 12
+# On a machine shared with other runs, every detailed route (the base's, its repair's and the ECO revisions') holds
+# this lock file, so that only one runs at a time.
+ROUTE_LOCK ?=
+ROUTE_WAIT = $(if $(ROUTE_LOCK),flock $(ROUTE_LOCK))
 
 BUILD = build/flow
 RESULTS = $(BUILD)/results/asap7/trc/base
@@ -58,7 +62,7 @@ $(STAMPS)/route: $(RESULTS)/4_cts.odb FORCE
 	$(call stamp,$@,$< $(RESULTS)/4_cts.sdc flow/trc/route.tcl,SOURCES LIBRARIES PARASITICS ROUTING,$(DONT_USE_HOLD) $(ROUTE_CORES))
 
 $(STAMPS)/eco: $(RESULTS)/5_3_fillcell.odb FORCE
-	$(call stamp,$@,$< $(RESULTS)/5_1_grt.sdc flow/lib/eco_extract.tcl flow/lib/eco_timing.tcl constraints/*.sdc,SOURCES LIBRARIES PARASITICS ECO,$(DONT_USE_HOLD) $(ROUTE_CORES))
+	$(call stamp,$@,$< $(RESULTS)/5_1_grt.sdc flow/lib/eco_extract.tcl flow/lib/eco_timing.tcl flow/lib/detailed_route.tcl constraints/*.sdc,SOURCES LIBRARIES PARASITICS ECO,$(DONT_USE_HOLD) $(ROUTE_CORES))
 
 $(STAMPS)/final: $(RESULTS)/5_route.odb FORCE
 	$(call stamp,$@,$< $(RESULTS)/5_route.sdc flow/lib/layer_rc.tcl,SOURCES LIBRARIES PARASITICS FINISHING,$(DONT_USE_HOLD))
@@ -85,7 +89,7 @@ $(RESULTS)/4_cts.odb: $(STAMPS)/cts
 
 route: $(RESULTS)/5_3_fillcell.odb
 $(RESULTS)/5_3_fillcell.odb: $(STAMPS)/route
-	$(ORFS) do-route DONT_USE_CELLS="$(DONT_USE_HOLD)" NUM_CORES=$(ROUTE_CORES)
+	$(ROUTE_WAIT) $(ORFS) do-route DONT_USE_CELLS="$(DONT_USE_HOLD)" NUM_CORES=$(ROUTE_CORES)
 	rm -f $(STAMPS)/eco
 
 # The last setup and hold misses are repaired on the routed database. The result replaces the flow's copy of the
@@ -93,7 +97,7 @@ $(RESULTS)/5_3_fillcell.odb: $(STAMPS)/route
 eco: $(RESULTS)/5_route.odb
 $(RESULTS)/5_route.odb: $(STAMPS)/eco
 	$(ORFS) run RUN_SCRIPT=flow/lib/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract NUM_CORES=$(ROUTE_CORES)
-	$(ORFS) run RUN_SCRIPT=flow/lib/eco_timing.tcl RUN_LOG_NAME_STEM=5_4_eco DONT_USE_CELLS="$(DONT_USE_HOLD)" \
+	$(ROUTE_WAIT) $(ORFS) run RUN_SCRIPT=flow/lib/eco_timing.tcl RUN_LOG_NAME_STEM=5_4_eco DONT_USE_CELLS="$(DONT_USE_HOLD)" \
 		NUM_CORES=$(ROUTE_CORES)
 	cp $(RESULTS)/5_4_eco.odb $@
 	cp $(RESULTS)/5_4_eco.sdc $(RESULTS)/5_route.sdc

@@ -39,10 +39,6 @@ ECO_MOVE_BUDGET = 400
 # Results folder of the base build that eco1 starts from
 ECO_BASE ?= $(RESULTS)
 ECO_SIGNOFF_ARGS ?=
-# A detailed route takes about 25 GB. On a machine shared with other runs, each one holds this lock file, so that
-# only one runs at a time.
-ECO_ROUTE_LOCK ?=
-ECO_ROUTE_WAIT = $(if $(ECO_ROUTE_LOCK),flock $(ECO_ROUTE_LOCK))
 # The timing check repairs what misses and routes again. At 0 it only reports.
 ECO_TIMING_REPAIR ?= 1
 
@@ -118,18 +114,18 @@ $$($(1)_RESULTS)/5_5_eco_placed.odb: $$($(1)_STAMPS)/guides
 	test -s $$@
 
 $$($(1)_STAMPS)/route: $$($(1)_RESULTS)/5_5_eco_placed.odb FORCE
-	$$(call eco_stamp,$$@,$$< $$($(1)_RESULTS)/5_5_eco_placed.sdc flow/eco/route.tcl,SOURCES LIBRARIES ROUTING,$$(ECO_ROUTE_CORES))
+	$$(call eco_stamp,$$@,$$< $$($(1)_RESULTS)/5_5_eco_placed.sdc flow/eco/route.tcl flow/lib/detailed_route.tcl,SOURCES LIBRARIES ROUTING,$$(ECO_ROUTE_CORES))
 
 $(1)-route: $$($(1)_RESULTS)/5_5_eco_routed.odb
 $$($(1)_RESULTS)/5_5_eco_routed.odb: $$($(1)_STAMPS)/route
-	$$($(1)_STEP) route $$(ECO_ROUTE_WAIT) $$($(1)_ORFS) run RUN_SCRIPT=flow/eco/route.tcl \
+	$$($(1)_STEP) route $$(ROUTE_WAIT) $$($(1)_ORFS) run RUN_SCRIPT=flow/eco/route.tcl \
 		RUN_LOG_NAME_STEM=5_5_eco_route TRC_ECO_ROUTE_IN=5_5_eco_placed TRC_ECO_ROUTE_OUT=5_5_eco_routed \
 		TRC_ECO_ROUTE_THREADS=$$(ECO_ROUTE_CORES)
 	test -s $$@
 
 $$($(1)_STAMPS)/timing: $$($(1)_RESULTS)/5_5_eco_routed.odb FORCE
 	$$(call eco_stamp,$$@,$$< $$($(1)_RESULTS)/5_5_eco_routed.sdc flow/eco/extract.tcl flow/eco/timing.tcl \
-		flow/eco/guides.tcl flow/eco/route.tcl flow/eco/budget.tcl flow/trc/parasitics.tcl flow/trc/route.tcl \
+		flow/eco/guides.tcl flow/eco/route.tcl flow/lib/detailed_route.tcl flow/eco/budget.tcl flow/trc/parasitics.tcl flow/trc/route.tcl \
 		constraints/*.sdc,SOURCES LIBRARIES PARASITICS ROUTING ECO,$$(DONT_USE_HOLD) $$(ECO_MOVE_BUDGET) \
 		$$(ECO_ROUTE_CORES) $$(ECO_TIMING_REPAIR))
 
@@ -146,7 +142,7 @@ $$($(1)_RESULTS)/5_route.odb: $$($(1)_STAMPS)/timing
 	@if [ -e $$($(1)_RESULTS)/5_6_eco_repair.odb ]; then \
 		$$($(1)_ORFS) run RUN_SCRIPT=flow/eco/guides.tcl RUN_LOG_NAME_STEM=5_6_eco_guides \
 			TRC_ECO_GUIDES_IN=5_6_eco_repair TRC_ECO_GUIDES_OUT=5_6_eco_repair_guided && \
-		$$($(1)_TIMED) reroute $$(ECO_ROUTE_WAIT) $$($(1)_ORFS) run RUN_SCRIPT=flow/eco/route.tcl \
+		$$($(1)_TIMED) reroute $$(ROUTE_WAIT) $$($(1)_ORFS) run RUN_SCRIPT=flow/eco/route.tcl \
 			RUN_LOG_NAME_STEM=5_6_eco_route TRC_ECO_ROUTE_IN=5_6_eco_repair_guided TRC_ECO_ROUTE_OUT=5_6_eco_rerouted \
 			TRC_ECO_ROUTE_THREADS=$$(ECO_ROUTE_CORES) && \
 		$$($(1)_ORFS) run RUN_SCRIPT=flow/eco/extract.tcl RUN_LOG_NAME_STEM=5_6_eco_extract_rerouted \

@@ -7,30 +7,8 @@ set block [ord::get_db_block]
 set_thread_count $::env(TRC_ECO_ROUTE_THREADS)
 set drc_report $::env(REPORTS_DIR)/$::env(TRC_ECO_ROUTE_OUT)_drc.rpt
 
-# On a routed block the router can stop with DRT-1231, a pin without an access point, on a net that the patch
-# never touched but whose wires block the pin. That net's wires are cleared too and the route starts again.
-for {set attempt 1} {1} {incr attempt} {
-  if {![catch {detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1} message]} break
-  set blocked {}
-  foreach {- pin} [regexp -all -inline {[Pp]in (\S+)} $message] {
-    set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-    if {$inst eq "NULL"} continue
-    set iterm [$inst findITerm [string range $pin [expr {[string last / $pin] + 1}] end]]
-    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} { lappend blocked [$iterm getNet] }
-  }
-  foreach {- name} [regexp -all -inline {net (\S+)} $message] {
-    set net [$block findNet [string trimright $name .]]
-    if {$net ne "NULL"} { lappend blocked $net }
-  }
-  set no_access [expr {[string match *DRT-1231* $message] || [string match -nocase "*access point*" $message]}]
-  if {!$no_access || ![llength $blocked] || $attempt >= 3} {
-    error $message
-  }
-  foreach net [lsort -unique $blocked] {
-    puts "ECO: wires of [$net getName] cleared after DRT-1231"
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-  }
-}
+source flow/lib/detailed_route.tcl
+trc_detailed_route $drc_report
 
 set violations 0
 if {[file exists $drc_report]} {

@@ -2,6 +2,7 @@
 # Setup and hold misses left after detailed routing are repaired against extracted parasitics. Only new and
 # resized cells move, and only the nets on their pins are routed again.
 source $::env(SCRIPTS_DIR)/load.tcl
+source flow/lib/detailed_route.tcl
 load_design 5_3_fillcell.odb 5_1_grt.sdc
 set ::clock_tree_built 1
 read_sdc $::env(TRC_FLOW_SDC)
@@ -116,7 +117,7 @@ proc repair_round {round} {
   # repair changed something.
   if {[dict size $touched]} {
     set_thread_count $::env(NUM_CORES)
-    detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc_$round.rpt -droute_end_iter 64 -verbose 1
+    trc_detailed_route $::env(REPORTS_DIR)/5_4_eco_drc_$round.rpt
   }
   filler_placement $::env(FILL_CELLS)
   return [dict size $touched]
