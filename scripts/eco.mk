@@ -94,7 +94,7 @@ $$($(1)_RESULTS)/5_5_eco_plan.txt: $$($(1)_STAMPS)/plan
 	test -s $$@
 
 $$($(1)_STAMPS)/patch: $$($(1)_RESULTS)/5_5_eco_plan.txt FORCE
-	$$(call eco_stamp,$$@,$$< $$($(1)_RESULTS)/5_5_eco_start.odb $(2)/6_final.spef flow/eco/patch.tcl \
+	$$(call eco_stamp,$$@,$$< $$($(1)_RESULTS)/5_5_eco_start.odb $(2)/6_final.spef flow/eco/patch.tcl flow/lib/eco_cells.tcl \
 		flow/eco/budget.tcl flow/trc/parasitics.tcl flow/trc/route.tcl constraints/*.sdc,SOURCES LIBRARIES \
 		PARASITICS ROUTING ECO,$$(DONT_USE_HOLD) $$(ECO_MOVE_BUDGET))
 
@@ -124,7 +124,7 @@ $$($(1)_RESULTS)/5_5_eco_routed.odb: $$($(1)_STAMPS)/route
 	test -s $$@
 
 $$($(1)_STAMPS)/timing: $$($(1)_RESULTS)/5_5_eco_routed.odb FORCE
-	$$(call eco_stamp,$$@,$$< $$($(1)_RESULTS)/5_5_eco_routed.sdc flow/eco/extract.tcl flow/eco/timing.tcl \
+	$$(call eco_stamp,$$@,$$< $$($(1)_RESULTS)/5_5_eco_routed.sdc flow/eco/extract.tcl flow/eco/timing.tcl flow/lib/eco_cells.tcl \
 		flow/eco/guides.tcl flow/eco/route.tcl flow/lib/detailed_route.tcl flow/eco/budget.tcl flow/trc/parasitics.tcl flow/trc/route.tcl \
 		constraints/*.sdc,SOURCES LIBRARIES PARASITICS ROUTING ECO,$$(DONT_USE_HOLD) $$(ECO_MOVE_BUDGET) \
 		$$(ECO_ROUTE_CORES) $$(ECO_TIMING_REPAIR))

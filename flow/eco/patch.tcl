@@ -3,6 +3,7 @@
 # placed, clocked, stitched into the scan chains and repaired. The nets whose pins changed or moved lose their
 # wires and are routed again globally, for the detailed route of the next step.
 source $::env(SCRIPTS_DIR)/load.tcl
+source flow/lib/eco_cells.tcl
 load_design 5_5_eco_start.odb 5_5_eco_start.sdc
 set ::clock_tree_built 1
 read_sdc $::env(TRC_FLOW_SDC)
@@ -10,8 +11,9 @@ set_propagated_clock [all_clocks]
 
 # RESERVE OF THE LOOP
 # The flow's constraints keep 80 ps of setup on the grant-and-pop loop for ECO 1, which spends it. Those registers
-# go back to the clock's own uncertainty, as at sign-off.
-unset_clock_uncertainty -setup $::eco1_clock_pins
+# go back to the clock's own uncertainty, as at sign-off. Both of their values are removed, because a pin that
+# keeps one of them has no uncertainty at all for the other.
+unset_clock_uncertainty $::eco1_clock_pins
 set db [ord::get_db]
 set start $::env(TRC_ECO_START)
 set block [ord::get_db_block]
@@ -381,10 +383,7 @@ proc report_slack {label} {
 report_slack "before repair"
 report_checks -path_delay max -fields {slew cap fanout} -digits 1
 
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
+set before [trc_cell_places]
 set delay_cells [get_lib_cells */HB*]
 set_dont_use $delay_cells
 repair_design -verbose
@@ -392,20 +391,8 @@ repair_timing -setup -setup_margin $::env(TRC_ECO_SETUP_MARGIN) -repair_tns 100
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin $::env(TRC_ECO_HOLD_MARGIN)
 
-# Cells of the start that the repair left alone are locked, so that only new and resized cells move.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $new_names $name] || ![dict exists $before $name]} continue
-  if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
-  if {[$inst getPlacementStatus] ne "PLACED"} continue
-  $inst setPlacementStatus LOCKED
-  lappend locked $inst
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
+# Cells of the start that the repair left alone keep their places, and new cells stay free.
+trc_legalize_changed $before $new_names
 check_placement
 report_slack "after repair"
 report_checks -path_delay max -fields {slew cap fanout} -digits 1
@@ -413,23 +400,10 @@ source flow/eco/budget.tcl
 
 # NETS TO ROUTE AGAIN
 # Every net whose pins changed or moved loses its wires. The global route of the next step finds them by that.
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] 1 }
-  }
+foreach name [trc_changed_nets $before] {
+  dict set touched $name 1
 }
-set cleared 0
-foreach name [dict keys $touched] {
-  set net [$block findNet $name]
-  if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
-  odb::dbWire_destroy [$net getWire]
-  incr cleared
-}
+set cleared [trc_clear_wires [dict keys $touched]]
 puts "ECO: [dict size $touched] nets with changed or moved pins, $cleared routed nets cleared"
 
 orfs_write_db $::env(RESULTS_DIR)/5_5_eco_repaired.odb

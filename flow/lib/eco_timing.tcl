@@ -3,6 +3,7 @@
 # resized cells move, and only the nets on their pins are routed again.
 source $::env(SCRIPTS_DIR)/load.tcl
 source flow/lib/detailed_route.tcl
+source flow/lib/eco_cells.tcl
 load_design 5_3_fillcell.odb 5_1_grt.sdc
 set ::clock_tree_built 1
 read_sdc $::env(TRC_FLOW_SDC)
@@ -52,11 +53,7 @@ proc extract_and_read {name} {
 
 proc repair_round {round} {
   global delay_cells
-  set block [ord::get_db_block]
-  set before [dict create]
-  foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-  }
+  set before [trc_cell_places]
 
   remove_fillers
   global_route -start_incremental
@@ -73,54 +70,23 @@ proc repair_round {round} {
   unset_dont_use $delay_cells
   repair_timing -hold -hold_margin $::env(TRC_ECO_HOLD_MARGIN) -verbose
 
-  # Cells that the repair left alone are locked, so that legalization moves only new and resized ones.
-  set locked {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $before $name]} continue
-    if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
-    if {[$inst getPlacementStatus] ne "PLACED"} continue
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
+  trc_legalize_changed $before
 
   # NETS TO ROUTE AGAIN
-  set touched {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net isSpecial]} continue
-      dict set touched [$net getName] $net
-    }
-  }
-  set destroyed 0
-  dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr destroyed
-    }
-  }
-  puts "ECO round $round: [dict size $touched] nets on new, resized or moved cells, $destroyed routed nets cleared"
+  set touched [trc_changed_nets $before]
+  set cleared [trc_clear_wires $touched]
+  puts "ECO round $round: [llength $touched] nets on new, resized or moved cells, $cleared routed nets cleared"
   global_route -end_incremental
 
   # DETAILED ROUTE
   # A detailed route of the whole block takes about 20 minutes even for a few nets, so it runs only when the
   # repair changed something.
-  if {[dict size $touched]} {
+  if {[llength $touched]} {
     set_thread_count $::env(NUM_CORES)
     trc_detailed_route $::env(REPORTS_DIR)/5_4_eco_drc_$round.rpt
   }
   filler_placement $::env(FILL_CELLS)
-  return [dict size $touched]
+  return [llength $touched]
 }
 
 proc write_result {} {
