@@ -19,6 +19,7 @@ set target(cfg_chain) 8
 set target(balance) 0.05
 
 source [file join [file dirname [info script]] result.tcl]
+source [file join [file dirname [info script]] .. flow lib scan_walk.tcl]
 
 # SETTINGS
 set settings {}
@@ -65,9 +66,6 @@ set core_height [um [expr {[$core yMax] - [$core yMin]}]]
 
 proc is_physical {inst} {
   regexp {^(TAPCELL|FILLER|DECAP)} [[$inst getMaster] getName]
-}
-proc is_buffer {inst} {
-  regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]
 }
 proc is_synchronizer {inst} {
   regexp {(^|\.)u_(reset_)?sync_} [$inst getName]
@@ -345,32 +343,6 @@ proc clock_root {net} {
     if {$net eq "NULL"} { return "" }
   }
   return ""
-}
-
-# The scan inputs and ports reached from a net through buffers and inverters only.
-proc chain_next {net} {
-  set found {}
-  set queue [list $net]
-  set seen {}
-  while {[llength $queue]} {
-    set queue [lassign $queue net]
-    if {[dict exists $seen [$net getId]]} continue
-    dict set seen [$net getId] 1
-    foreach bterm [$net getBTerms] {
-      if {[string match scan_out* [$bterm getName]]} { lappend found [list port [$bterm getName]] }
-    }
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      if {[regexp {^SDF} [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "SI"} {
-        lappend found [list flop $inst]
-      } elseif {[is_buffer $inst]} {
-        set output [[$inst findITerm Y] getNet]
-        if {$output ne "NULL"} { lappend queue $output }
-      }
-    }
-  }
-  return $found
 }
 
 set chained {}

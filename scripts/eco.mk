@@ -94,7 +94,7 @@ $$($(1)_RESULTS)/5_5_eco_plan.txt: $$($(1)_STAMPS)/plan
 	test -s $$@
 
 $$($(1)_STAMPS)/patch: $$($(1)_RESULTS)/5_5_eco_plan.txt FORCE
-	$$(call eco_stamp,$$@,$$< $$($(1)_RESULTS)/5_5_eco_start.odb $(2)/6_final.spef flow/eco/patch.tcl flow/lib/eco_cells.tcl \
+	$$(call eco_stamp,$$@,$$< $$($(1)_RESULTS)/5_5_eco_start.odb $(2)/6_final.spef flow/eco/patch.tcl flow/lib/eco_cells.tcl flow/lib/scan_walk.tcl \
 		flow/eco/budget.tcl flow/trc/parasitics.tcl flow/trc/route.tcl constraints/*.sdc,SOURCES LIBRARIES \
 		PARASITICS ROUTING ECO,$$(DONT_USE_HOLD) $$(ECO_MOVE_BUDGET))
 

@@ -4,6 +4,7 @@
 # wires and are routed again globally, for the detailed route of the next step.
 source $::env(SCRIPTS_DIR)/load.tcl
 source flow/lib/eco_cells.tcl
+source flow/lib/scan_walk.tcl
 load_design 5_5_eco_start.odb 5_5_eco_start.sdc
 set ::clock_tree_built 1
 read_sdc $::env(TRC_FLOW_SDC)
@@ -24,9 +25,6 @@ proc is_physical {inst} {
 proc is_logic {inst} {
   set master [$inst getMaster]
   expr {[$master getType] ne "BLOCK" && ![is_physical $inst] && ![regexp {^(SDF|DFF|ICG|DHL|DLL)} [$master getName]]}
-}
-proc is_buffer {inst} {
-  regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]
 }
 proc centre {inst} {
   set box [$inst getBBox]
@@ -248,30 +246,6 @@ foreach entry $new_flops {
 # SCAN CHAINS
 # Each new scan flop goes into the chain of its clock whose flop is nearest, in front of that flop, so that the
 # order of the chain is kept otherwise. Chains 0 to 7 must stay within 5% of each other.
-proc chain_next {net} {
-  set found {}
-  set queue [list $net]
-  set seen {}
-  while {[llength $queue]} {
-    set queue [lassign $queue net]
-    if {[dict exists $seen [$net getId]]} continue
-    dict set seen [$net getId] 1
-    foreach bterm [$net getBTerms] {
-      if {[string match scan_out* [$bterm getName]]} { lappend found [list port [$bterm getName]] }
-    }
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      if {[regexp {^SDF} [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "SI"} {
-        lappend found [list flop $inst]
-      } elseif {[is_buffer $inst]} {
-        set output [[$inst findITerm Y] getNet]
-        if {$output ne "NULL"} { lappend queue $output }
-      }
-    }
-  }
-  return $found
-}
 proc clock_port {net} {
   for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
     foreach bterm [$net getBTerms] { return [$bterm getName] }
