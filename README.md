@@ -60,7 +60,7 @@ Open:
 - ECO 1's patch costs about 137 cells per arbiter and no flop, against the plan's 60 gates and one flop (`eco/eco1/1_rtl.patch`, reason in its specification change).
 - `make signoff` builds the base only; the ECO revisions have their own targets (`make eco1`, `eco2`, `signoff-ecoN`, `ecoN-checks`).
 - Room around the ring arbiters and the register block for the ECO cells was not reserved or measured.
-- Repeated code between the ECO stage's patch and timing scripts and the base's routed-database repair (`duplicates` lists it) is not yet shared.
+- Repeated code that `duplicates` still lists: the scan, reset and bench top levels declare the same port list each, and the three repair stages on a routed database each report their slack with the same lines. The cells and nets of a repair, the retried detailed route and the scan-chain walk are shared procedures in `flow/lib/`.
 
 ## RTL freeze
 
