@@ -35,6 +35,8 @@ eco-src: build/eco1/src/.done build/eco2/src/.done
 # after a repair, and the finishing.
 ECO_CORES ?= 6
 ECO_ROUTE_CORES ?= $(ROUTE_CORES)
+# Above this many open nets the detailed route clears every signal net's wires and routes the block anew
+ECO_ROUTE_ANEW ?= 1000
 ECO_MOVE_BUDGET = 400
 # Results folder of the base build that eco1 starts from
 ECO_BASE ?= $(RESULTS)
@@ -114,20 +116,20 @@ $$($(1)_RESULTS)/5_5_eco_placed.odb: $$($(1)_STAMPS)/guides
 	test -s $$@
 
 $$($(1)_STAMPS)/route: $$($(1)_RESULTS)/5_5_eco_placed.odb FORCE
-	$$(call eco_stamp,$$@,$$< $$($(1)_RESULTS)/5_5_eco_placed.sdc flow/eco/route.tcl flow/lib/detailed_route.tcl,SOURCES LIBRARIES ROUTING,$$(ECO_ROUTE_CORES))
+	$$(call eco_stamp,$$@,$$< $$($(1)_RESULTS)/5_5_eco_placed.sdc flow/eco/route.tcl flow/lib/detailed_route.tcl,SOURCES LIBRARIES ROUTING,$$(ECO_ROUTE_CORES) $$(ECO_ROUTE_ANEW))
 
 $(1)-route: $$($(1)_RESULTS)/5_5_eco_routed.odb
 $$($(1)_RESULTS)/5_5_eco_routed.odb: $$($(1)_STAMPS)/route
 	$$($(1)_STEP) route $$(ROUTE_WAIT) $$($(1)_ORFS) run RUN_SCRIPT=flow/eco/route.tcl \
 		RUN_LOG_NAME_STEM=5_5_eco_route TRC_ECO_ROUTE_IN=5_5_eco_placed TRC_ECO_ROUTE_OUT=5_5_eco_routed \
-		TRC_ECO_ROUTE_THREADS=$$(ECO_ROUTE_CORES)
+		TRC_ECO_ROUTE_THREADS=$$(ECO_ROUTE_CORES) TRC_ECO_ROUTE_ANEW=$$(ECO_ROUTE_ANEW)
 	test -s $$@
 
 $$($(1)_STAMPS)/timing: $$($(1)_RESULTS)/5_5_eco_routed.odb FORCE
 	$$(call eco_stamp,$$@,$$< $$($(1)_RESULTS)/5_5_eco_routed.sdc flow/eco/extract.tcl flow/eco/timing.tcl flow/lib/eco_cells.tcl \
 		flow/eco/guides.tcl flow/eco/route.tcl flow/lib/detailed_route.tcl flow/eco/budget.tcl flow/trc/parasitics.tcl flow/trc/route.tcl \
 		constraints/*.sdc,SOURCES LIBRARIES PARASITICS ROUTING ECO,$$(DONT_USE_HOLD) $$(ECO_MOVE_BUDGET) \
-		$$(ECO_ROUTE_CORES) $$(ECO_TIMING_REPAIR))
+		$$(ECO_ROUTE_CORES) $$(ECO_ROUTE_ANEW) $$(ECO_TIMING_REPAIR))
 
 # The routed database is timed on its own extracted parasitics. A repair writes 5_6_eco_repair.odb, which is
 # routed globally and in detail, extracted and timed once more. The result takes the name of the flow's routed
@@ -144,7 +146,7 @@ $$($(1)_RESULTS)/5_route.odb: $$($(1)_STAMPS)/timing
 			TRC_ECO_GUIDES_IN=5_6_eco_repair TRC_ECO_GUIDES_OUT=5_6_eco_repair_guided && \
 		$$($(1)_TIMED) reroute $$(ROUTE_WAIT) $$($(1)_ORFS) run RUN_SCRIPT=flow/eco/route.tcl \
 			RUN_LOG_NAME_STEM=5_6_eco_route TRC_ECO_ROUTE_IN=5_6_eco_repair_guided TRC_ECO_ROUTE_OUT=5_6_eco_rerouted \
-			TRC_ECO_ROUTE_THREADS=$$(ECO_ROUTE_CORES) && \
+			TRC_ECO_ROUTE_THREADS=$$(ECO_ROUTE_CORES) TRC_ECO_ROUTE_ANEW=$$(ECO_ROUTE_ANEW) && \
 		$$($(1)_ORFS) run RUN_SCRIPT=flow/eco/extract.tcl RUN_LOG_NAME_STEM=5_6_eco_extract_rerouted \
 			TRC_ECO_STAGE=5_6_eco_rerouted && \
 		$$($(1)_ORFS) run RUN_SCRIPT=flow/eco/timing.tcl RUN_LOG_NAME_STEM=5_6_eco_timing_rerouted \
