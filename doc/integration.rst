@@ -284,7 +284,9 @@ Status
 ======
 
 The base layout of run R5 is signed off: the sign-off command passes every
-check on it. The clock skew within one branch is 4.4 ps over the plan's
+check on it. A clean rebuild of the flow as it now stands (run R6) missed
+one setup path by 0.66 ps at SS, so the layout to be delivered is R5's until
+a rebuild passes. The clock skew within one branch is 4.4 ps over the plan's
 30 ps target at SS, which the chip does not see at the ports: the port
 registers lie within 20.1 ps of their mean arrival against 50 ps. Insertion
 delay is 267.4 ps at TT against 300 ps. The static drop is 2.88% of the

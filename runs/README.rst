@@ -131,6 +131,30 @@ their typical-only views and is an estimate.
      - 0
      - 8,277
      - R4 and R5: closure of the clock tree and the routed-database repair
+   * - R6
+     - 12
+     - clean checkout, ``make signoff`` (9443591, repair stage at ff30170)
+     - 52,947
+     - 51,577
+     - -0.66 (sign-off, one clock-gate enable)
+     - -0.66
+     - see the record
+     - 0
+     - 0
+     - see the record
+     - R6 and the first ECO runs
+   * - E1
+     - 12
+     - ECO 1 patch on R5's database, detailed route stopped
+     - not counted
+     - 1,866 added, 1,177 removed
+     - +3.9 (patch repair, estimates)
+     - 0
+     - +10.0 (estimates)
+     - 0
+     - 8,411 after four router passes
+     - not counted
+     - R6 and the first ECO runs
 
 P2 and P3 were placed by the flow as it stood just before commit 7cef093.
 P4 is the same flow as committed there, rebuilt from a clean checkout by the
@@ -153,5 +177,6 @@ the same way after a change that moves the figures.
 
 ``runs/r3_loop_analysis.rst`` follows the grant-and-pop loop from P4 and R2
 to the fixes. ``make loop-slack`` gives the loop's slack at sign-off: 5.4 ps
-in R2, 87.0 ps in R3 and 92.9 ps in R4; at placement (``make
-placed-figures``) it was 71.6 ps in R2, 143.6 ps in R3 and 87.0 ps in R4.
+in R2, 87.0 ps in R3, 92.9 ps in R4 and 104.8 ps in R6; at placement
+(``make placed-figures``) it was 71.6 ps in R2, 143.6 ps in R3, 87.0 ps in
+R4 and 143.6 ps in R6.
