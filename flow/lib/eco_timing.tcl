@@ -40,7 +40,8 @@ report_slack before
 # A round repairs, legalizes the new and resized cells, and routes their nets again. New nets have no parasitics
 # until they are extracted, so repair_design sizes their drivers against pin loads alone. In R3 it chose a delay
 # cell (HB1xp67) as a wire buffer, which drove 117 um at 446 ps at SS. The delay cells are therefore kept for hold
-# repair, and the routed result is extracted again and checked. A second round repairs what that check finds.
+# repair, and the routed result is extracted again and checked. A second round repairs what that check finds, a
+# setup or hold miss as well as slew and capacitance: in R6 one clock-gate enable ended 0.7 ps short after the first.
 set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
 
 proc extract_and_read {name} {
@@ -64,9 +65,7 @@ proc repair_round {round} {
   set_dont_use $delay_cells
   report_check_types -max_slew -max_capacitance -max_fanout
   repair_design -slew_margin $::env(TRC_ECO_SLEW_MARGIN) -cap_margin $::env(TRC_ECO_SLEW_MARGIN) -verbose
-  if {$round == 1} {
-    repair_timing -setup -setup_margin $::env(TRC_ECO_SETUP_MARGIN) -repair_tns 100 -verbose
-  }
+  repair_timing -setup -setup_margin $::env(TRC_ECO_SETUP_MARGIN) -repair_tns 100 -verbose
   unset_dont_use $delay_cells
   repair_timing -hold -hold_margin $::env(TRC_ECO_HOLD_MARGIN) -verbose
 
@@ -117,8 +116,11 @@ proc check_result {label} {
   report_check_types -max_slew -max_capacitance -max_fanout
   set slews [sta::max_slew_violation_count]
   set caps [sta::max_capacitance_violation_count]
-  puts "ECO $label: $slews slew and $caps capacitance violations on the extracted result"
-  return [expr {$slews + $caps}]
+  set setup [expr {[sta::worst_slack_cmd max] < 0}]
+  set hold [expr {[sta::worst_slack_cmd min] < 0}]
+  puts "ECO $label: $slews slew and $caps capacitance violations on the extracted result,\
+    setup [expr {$setup ? "missed" : "met"}], hold [expr {$hold ? "missed" : "met"}]"
+  return [expr {$slews + $caps + $setup + $hold}]
 }
 
 if {[repair_round 1]} {
