@@ -212,8 +212,8 @@ own-checks:
 VERDICTS = build/verdicts
 verdict-base: final views
 	@mkdir -p $(VERDICTS); rm -f $(VERDICTS)/base
-	@if $(MAKE) --no-print-directory signoff-base && $(MAKE) --no-print-directory own-checks; then \
-		echo pass > $(VERDICTS)/base; else echo fail > $(VERDICTS)/base; fi
+	@status=pass; $(MAKE) --no-print-directory signoff-base || status=fail; \
+		$(MAKE) --no-print-directory own-checks || status=fail; echo $$status > $(VERDICTS)/base
 
 verdict-eco1: eco1
 verdict-eco2: eco2

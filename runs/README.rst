@@ -138,10 +138,10 @@ their typical-only views and is an estimate.
      - 51,577
      - -0.66 (sign-off, one clock-gate enable)
      - -0.66
-     - see the record
+     - +6.0 (sign-off)
      - 0
      - 0
-     - see the record
+     - 8,245
      - R6 and the first ECO runs
    * - E1
      - 12

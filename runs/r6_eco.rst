@@ -66,8 +66,15 @@ hold miss on the extracted result starts the second round as well, and the
 second round repairs setup too. That change was run only with the detailed
 route stubbed out (the round's Tcl path), not in a full run.
 
+The other sign-off figures: hold +6.0 ps, cell area 8,245 um2, wire
+467,460 um, 62.6 mW on the workload at TT (an estimate, as are the SRAM
+paths). 27 checks passed.
+
 The project's own checks ran beside the sign-off command, from the same
 checkout and build, with the arguments that ``make signoff`` gives them.
+``make signoff`` itself skipped them after the failed sign-off run, since its
+verdict step chained the two with ``&&``; the commit after this record runs
+both in every case.
 All passed and saw their planted faults, except the clock skew within a
 branch:
 
