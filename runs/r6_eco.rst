@@ -104,8 +104,8 @@ At the tree stage the leaf balance left the ungated branch at 28.2 ps, so the
 routed result is 14 ps wider than the estimate, against 8 to 10 ps in R4.
 
 Run time: 93 minutes from synthesis to the routed database (detailed route
-61 minutes at 12 threads), 45 minutes for the repair stage and 30 more for
-its retry, 5 for finishing and views, 21 for the sign-off run at 12
+61 minutes at 12 threads), 43 minutes for the repair stage and 27 more for
+the router pass that DRT-1231 stopped, 5 for finishing and views, 21 for the sign-off run at 12
 parallel checks and 8 for the own checks.
 
 ECO 1 on R5's database

@@ -58,7 +58,7 @@ Open:
 - Clock skew within a branch: the ungated branch with the SRAM clock pins spreads 34.4 ps at SS and 30.1 ps at TT, and ring 0's write branch 31.5 ps at SS, against 30 ps. The leaf balance steps by one clock buffer on estimated wires; a finer step or a second balance on global-route parasitics is the next attempt.
 - The base at the current commit: R6 missed setup by 0.66 ps on one clock-gate enable. The repair stage now starts its second round on a setup or hold miss of the extracted result; a full run must confirm it.
 - The ECO revision: ECO 1's patch on R5's database (1,866 cells added, 1,177 removed, 205 start instances moved or resized, setup +3.9 ps on estimates) could not be routed around the old wires (8,411 violations after four passes). A patch that opens more than 1,000 nets is now routed anew from its guides, which has not run yet. No ECO revision has a layout, views or a sign-off run. ECO 1 and ECO 2, `make signoff` for all three configurations (now one target), `make release` and release 1.0 are still to come.
-- A complete `make signoff` may not fit one working session here: in R6 the base took about three hours of run time (93 minutes to the routed database, 45 for the repair stage and another 30 for its router retry, 5 for finishing and views, 21 for the sign-off run and 8 for the own checks), and each revision adds an estimated two to three hours, most of it in detailed routing.
+- A complete `make signoff` may not fit one working session here: in R6 the base took about three and a quarter hours of run time (93 minutes to the routed database, 43 for the repair stage and 27 more for the router pass that DRT-1231 stopped, 5 for finishing and views, 21 for the sign-off run and 8 for the own checks), and each revision adds an estimated two to three hours, most of it in detailed routing.
 - ECO 1's patch costs about 137 cells per arbiter and no flop, against the plan's 60 gates and one flop (`eco/eco1/1_rtl.patch`, reason in its specification change).
 - Room around the ring arbiters and the register block for the ECO cells was not reserved. ECO 1's patch found room for its 1,866 cells within 6.9 um of where the placer put them, but its route did not converge there (above).
 - Repeated code that `duplicates` still lists: the scan, reset and bench top levels declare the same port list each, and the three repair stages on a routed database each report their slack with the same lines. The cells and nets of a repair, the retried detailed route and the scan-chain walk are shared procedures in `flow/lib/`.
