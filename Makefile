@@ -114,6 +114,9 @@ $(RESULTS)/6_final.gds: $(STAMPS)/final
 	$(ORFS) do-gds-merged
 	cp $(RESULTS)/6_1_merged.gds $@
 
+# The final database comes with the GDS. ECO 1 starts from it.
+$(RESULTS)/6_final.odb: $(RESULTS)/6_final.gds ;
+
 # REPORTS
 report-place: $(RESULTS)/3_place.odb
 	$(ORFS) run RUN_SCRIPT=flow/lib/report_timing.tcl RUN_LOG_NAME_STEM=report_place TRC_STAGE=3_place

@@ -251,6 +251,8 @@ endef
 
 ECO_OPENROAD = openroad -no_init -no_splash -exit -threads $(ECO_CORES)
 
-# The base's final database is only read here, so that the ECO never starts the base's stages.
+# ECO 1 starts from the base's final database, which the base's finishing writes with the GDS (a rule in the
+# Makefile), so that under make -j2 signoff the patch waits for the base. With ECO_BASE naming another build's
+# results, that database is only read.
 $(eval $(call eco_revision,eco1,$(ECO_BASE),$(ECO_BASE)/6_final.odb))
 $(eval $(call eco_revision,eco2,build/eco1/flow/results/asap7/trc/base,build/eco1/flow/results/asap7/trc/base/6_final.gds))
