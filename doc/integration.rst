@@ -283,15 +283,15 @@ Notes for the chip's timing:
 Status
 ======
 
-The base layout of run R5 is signed off: the sign-off command passes every
-check on it. A clean rebuild of the flow as it now stands (run R6) missed
-one setup path by 0.66 ps at SS, so the layout to be delivered is R5's until
-a rebuild passes. The clock skew within one branch is 4.4 ps over the plan's
-30 ps target at SS, which the chip does not see at the ports: the port
-registers lie within 20.1 ps of their mean arrival against 50 ps. Insertion
-delay is 267.4 ps at TT against 300 ps. The static drop is 2.88% of the
-supply with the M9 pins as the only sources, and the chip's grid adds its own
-drop above those pins.
+The base layout of run R7 (commit 490a43e) is signed off: the sign-off
+command passes every check on it. The clock skew within one branch (the
+ungated registers with the SRAM clock pins) is 12.5 ps over the plan's 30 ps
+target at SS, which the chip does not see at the ports: the port registers
+lie within 17.4 ps of their mean arrival against 50 ps. Insertion delay is
+254.3 ps at TT against 300 ps. The static drop is 2.89% of the supply with
+the M9 pins as the only sources (an estimate, since the SRAMs' power comes
+from their typical views), and the chip's grid adds its own drop above those
+pins.
 
 The ECO revision has its RTL, specification, model and bench patches and
 passes its function checks on them, but has no layout or views yet, so the

@@ -155,6 +155,18 @@ their typical-only views and is an estimate.
      - 8,411 after four router passes
      - not counted
      - R6 and the first ECO runs
+   * - R7
+     - 12
+     - R6's checkout, ``make -j2 signoff`` at 04f12fc and 490a43e (repair stage redone), sign-off
+     - 52,947
+     - 51,577
+     - +6.2 (sign-off)
+     - 0
+     - +8.9 (sign-off)
+     - 0
+     - 0
+     - 8,246
+     - R7: the base signed off, and the ECO revisions on its database
 
 P2 and P3 were placed by the flow as it stood just before commit 7cef093.
 P4 is the same flow as committed there, rebuilt from a clean checkout by the
@@ -177,6 +189,6 @@ the same way after a change that moves the figures.
 
 ``runs/r3_loop_analysis.rst`` follows the grant-and-pop loop from P4 and R2
 to the fixes. ``make loop-slack`` gives the loop's slack at sign-off: 5.4 ps
-in R2, 87.0 ps in R3, 92.9 ps in R4 and 104.8 ps in R6; at placement
+in R2, 87.0 ps in R3, 92.9 ps in R4, 104.8 ps in R6 and 104.7 ps in R7; at placement
 (``make placed-figures``) it was 71.6 ps in R2, 143.6 ps in R3, 87.0 ps in
-R4 and 143.6 ps in R6.
+R4 and 143.6 ps in R6 (R7 shares R6's placement).

@@ -4,42 +4,42 @@ Eschwegeite-TRC is the sampled request tracer of one DDR5 channel controller, in
 
 <img src="runs/trc_layout.png" width="220" alt="Final layout: logic in the west, ring banks in two columns at the east edge under the M7 band, histogram macros below the north edge">
 
-The picture shows the final layout of run R5: logic (light blue), flops (dark blue), clock gates (red), macros (grey) and the reserved M7 band (yellow).
+The picture shows the final layout of run R7 (the base): logic (light blue), flops (dark blue), clock gates (red), macros (grey) and the reserved M7 band (yellow).
 
 ## Status
 
-The base revision's last passing layout is run R5: `SIGNOFF PASS` on `signoff/trc.toml` (28 checks passed, and 29 with `--release`), built by stages at commits 3e73443 to 9aa2ae4 as `runs/r4_closure.rst` describes. The confirming run from a clean checkout, R6 (commits 9443591 and ff30170), gave `SIGNOFF FAIL` on one setup path, a clock-gate enable 0.66 ps short at SS, which the repair stage on the routed database had seen and left because only slew and capacitance started its second round. That is corrected in the commits after R6 and not yet confirmed by a full run, so the base is **not signed off at the current commit**. The project's own checks pass except the clock skew within a branch, which stays open in `signoff/pending`. The ECO revision is **not built**: its patches, configurations and physical ECO stage are in place, ECO 1's patch has been made on R5's database, and its detailed route around the old wires did not converge and was stopped (`runs/r6_eco.rst`). The figures below come from R5 unless another run is named.
+The base revision (first stepping) is **signed off at commit 490a43e**: run R7 gave `SIGNOFF PASS` on `signoff/trc.toml` (29 checks passed). R7 is `make -j2 signoff` in R6's checkout, a clean clone of 9443591 with an empty build folder, called again at ff30170, 04f12fc and 490a43e; the stage stamps redid only the stages whose inputs had changed, which for the base was the repair stage on the routed database and what follows it (`runs/r7_release.rst`). The project's own checks pass except the clock skew within a branch, which stays open in `signoff/pending`. The ECO revision (second stepping) is **not signed off**: ECO 1 on R7's database was being built when these figures were taken, and ECO 2 and the release runs follow it. Base figures below come from R7 unless another run is named.
 
 | target | specification | base (first stepping) | ECO revision (second stepping) |
 | --- | --- | --- | --- |
-| `mc_clk` setup, both modes, SS/TT/FF, extracted | slack >= 0 with 30 ps uncertainty, 5% OCV | +7.4 ps (`func`, SS, a reset synchronizer to a clock gate's enable) | not built |
-| hold, both modes, every corner | slack >= 0 with 8 ps uncertainty | +2.8 ps (FF, a scan input) | not built |
-| grant-and-pop loop | 80 ps reserve in the base, for ECO 1 | 93.0 ps (`make loop-slack`) | ECO 1 spends it; setup +3.9 ps after the patch's repair on R5's database, on placement estimates for its new nets (`runs/r6_eco.rst`) |
-| port registers against the mean clock arrival | 50 ps | 20.1 ps (FF) | not built |
-| clock-pin slew | 60 ps at TT | 42.4 ps | not built |
-| slew, capacitance | 320 ps, 23.04 fF | 270.7 ps, 12.5 fF | not built |
-| clock skew within every branch | 30 ps at SS, TT, FF | **34.4, 30.1, 29.0 ps** (ungated with the SRAMs), open; 77 of 79 branches within 30 ps | not built |
-| clock insertion | 300 ps at TT | 267.4 ps | not built |
+| `mc_clk` setup, both modes, SS/TT/FF, extracted | slack >= 0 with 30 ps uncertainty, 5% OCV | +6.2 ps (`func`, SS, ring 1's arbiter to its write count) | not built |
+| hold, both modes, every corner | slack >= 0 with 8 ps uncertainty | +8.9 ps (FF, a functional D pin) | not built |
+| grant-and-pop loop | 80 ps reserve in the base, for ECO 1 | 104.7 ps at sign-off (`make loop-slack`), 143.6 ps at placement | ECO 1 spends it; setup +3.9 ps after the patch's repair on R5's database, on placement estimates for its new nets (`runs/r6_eco.rst`) |
+| port registers against the mean clock arrival | 50 ps | 17.4 ps (SS) | not built |
+| clock-pin slew | 60 ps at TT | 48.8 ps | not built |
+| slew, capacitance | 320 ps, 23.04 fF | 270.3 ps (SS), 13.1 fF (FF) | not built |
+| clock skew within every branch | 30 ps at SS, TT, FF | **42.5, 30.9, 31.7 ps** (ungated with the SRAMs), open; 78 of 79 branches within 30 ps; best so far R5 with 34.4, 30.1, 29.0 ps | not built |
+| clock insertion | 300 ps at TT | 254.3 ps | not built |
 | ring throughput | >= 4000 records per 1000 cycles | 4000 (bench `test=workload`) | 4000 (bench on the patched sources) |
 | sample flag latency | <= 4 cycles after accept | 3 cycles, every run | bench passes on the patched sources |
 | ECO 1 function | FINAL ahead of STEP above 384 records | not in the base | bench 16 of 16 items on the patched sources (`make ci-eco`) |
 | ECO 2 function | sticky sample-missed status and its mask | not in the base | bench 16 of 16 items on the patched sources (`make ci-eco`) |
-| cells | about 50,000 (45,000 to 55,000 placed) | 51,561 placed; 52,947 synthesized; 56,965 in the final layout | ECO 1 on R5's database: 1,866 added, 1,177 removed |
+| cells | about 50,000 (45,000 to 55,000 placed) | 51,577 placed; 52,947 synthesized; 56,737 in the final layout | ECO 1 on R5's database: 1,866 added, 1,177 removed |
 | moved instances | at most 400 per ECO | not applicable | ECO 1 on R5's database: 205 moved or resized (stage's count); the sign-off figure `cells_moved` on R3's patch was 54, since it leaves resized and removed cells out |
 | outline | 1.8:1; die area 29,800 to 29,900 um2 | core 127.170 x 228.960 um, die 129.330 x 231.120 um = 29,891 um2 | the base's, frozen |
-| utilization | 46% | 47.5% placed | not built |
-| SLVT share | <= 25% of cells | 5.4% | not built |
+| utilization | 46% | 47.6% placed | not built |
+| SLVT share | <= 25% of cells | 5.5% | not built |
 | M7 band | one third of the core width, east, kept clear | no M7 shape inside | not built |
 | scan chains | 0 to 7 within 5%, 8 on `cfg_clk` | 1,176 flops each, chain 8 with 80 | not built |
-| hold buffers | few on scan inputs | 3,051, of them 1,003 on scan inputs only | not built |
-| static IR drop | <= 3% per rail | 2.88% (estimate) | not built |
+| hold buffers | few on scan inputs | 2,847, of them 1,025 on scan inputs only (`make hold-classes`) | not built |
+| static IR drop | <= 3% per rail | 2.89% (estimate) | not built |
 | routing, DRC, LVS | clean | clean | not built |
 | equivalence, RTL check, gate-level bench | pass | pass | not built |
 | RTL lines and branches covered | >= 90% | all lines; 278 of 279 branches (`trc_filter.sv:152` is reached by no functional input) | lines 100% on the patched sources, measured before ECO 1's mask became a generate loop; not rerun |
 | mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20; 28 of 30 and 20 of 20 with `--release`, which leaves out the long bench that catches the other two | 30 of 30, 20 of 20 on the patched sources, measured before that change; not rerun |
-| power on the workload | reported | 62.8 mW at TT (estimate) | not built |
+| power on the workload | reported | 62.6 mW at TT (estimate) | not built |
 
-SRAM paths rest on the macros' typical-only views, so their timing figures are estimates. Run records: `runs/r4_closure.rst` (R4 and R5), `runs/README.rst` (every run).
+SRAM paths rest on the macros' typical-only views, so their timing figures are estimates. Run records: `runs/r7_release.rst` (R7), `runs/r6_eco.rst` (R6 and the first ECO runs), `runs/r4_closure.rst` (R4 and R5), `runs/README.rst` (every run).
 
 ## Closed and open
 
@@ -47,7 +47,8 @@ Closed:
 - Interface specification, design specification, integration notes for both revisions and the design review table (`doc/`).
 - Full RTL at `NUM_SLOTS` 12, reference model and self-checking testbench with twelve runs, and a long bench for counter carries and the loss limit.
 - The flow to GDS, the timing ECO stage on the routed database, finishing, and the hand-off views (`make views`).
-- The grant-and-pop loop keeps its 80 ps reserve for ECO 1 at sign-off (92.9 ps in R4, `make loop-slack`).
+- The base signed off (R7, commit 490a43e): the repair stage on the routed database repairs a setup or hold miss of its extracted result in a second round.
+- The grant-and-pop loop keeps its 80 ps reserve for ECO 1 at sign-off (104.7 ps in R7, `make loop-slack`).
 - Slew at SS, clock-pin slew at TT and the port registers' distance from the mean arrival, each missed in R3 and met in R4 (`runs/r4_closure.rst`).
 - Hold buffers counted by endpoint and cut by ordering the scan chains by clock leaf (`make hold-classes`).
 - The abstract's M7 band: M7 open over the reserved band, since the chip routes the controller-to-PHY bus there, and obstructed everywhere else (`doc/integration.rst`, `make test-views-lef`).
@@ -55,10 +56,9 @@ Closed:
 - ECO 1 and ECO 2 as patches to the RTL, specifications, model and bench (`eco/`), with their sign-off configurations; CI runs their function checks (`make ci-eco`).
 
 Open:
-- Clock skew within a branch: the ungated branch with the SRAM clock pins spreads 34.4 ps at SS and 30.1 ps at TT, and ring 0's write branch 31.5 ps at SS, against 30 ps. The leaf balance steps by one clock buffer on estimated wires; a finer step or a second balance on global-route parasitics is the next attempt.
-- The base at the current commit: R6 missed setup by 0.66 ps on one clock-gate enable. The repair stage now starts its second round on a setup or hold miss of the extracted result; a full run must confirm it.
-- The ECO revision: ECO 1's patch on R5's database (1,866 cells added, 1,177 removed, 205 start instances moved or resized, setup +3.9 ps on estimates) could not be routed around the old wires (8,411 violations after four passes). A patch that opens more than 1,000 nets is now routed anew from its guides, which has not run yet. No ECO revision has a layout, views or a sign-off run. ECO 1 and ECO 2, `make signoff` for all three configurations (now one target), `make release` and release 1.0 are still to come.
-- A complete `make signoff` may not fit one working session here: in R6 the base took about three and a quarter hours of run time (93 minutes to the routed database, 43 for the repair stage and 27 more for the router pass that DRT-1231 stopped, 5 for finishing and views, 21 for the sign-off run and 8 for the own checks), and each revision adds an estimated two to three hours, most of it in detailed routing.
+- Clock skew within a branch: in R7 the ungated branch with the SRAM clock pins spreads 42.5, 30.9 and 31.7 ps at SS, TT and FF against 30 ps (best R5: 34.4, 30.1, 29.0 ps); the other 78 branches are within 30 ps. The leaf balance steps by one clock buffer on estimated wires, and the routed result came out 14 ps wider than the tree stage's estimate; a finer step or a second balance on global-route parasitics is the next attempt. Four attempts (R1 to R4) have not closed it, so it stays in `signoff/pending`.
+- The ECO revision: ECO 1 on R7's database is in the same `make -j2 signoff`: its patch added 1,866 cells and removed 1,180 (205 start instances moved or resized, largest displacement 7.3 um; setup +3.0 ps and hold +10.0 ps on placement estimates), and it opened 3,490 nets, so it is routed anew from its guides. ECO 2 follows on ECO 1's routed database. Neither ECO configuration has a sign-off run yet; `make release` and release 1.0 are still to come.
+- A complete `make signoff` does not fit one working session here: the base takes about four hours of run time (R6: 93 minutes to the routed database; R7: 100 minutes for the repair stage with its two router passes, 8 for finishing, 16 for the sign-off run and 8 for the own checks), and each revision adds an estimated two to three hours, most of it in detailed routing. The stage stamps let a stopped `make signoff` go on where it stopped.
 - ECO 1's patch costs about 137 cells per arbiter and no flop, against the plan's 60 gates and one flop (`eco/eco1/1_rtl.patch`, reason in its specification change).
 - Room around the ring arbiters and the register block for the ECO cells was not reserved. ECO 1's patch found room for its 1,866 cells within 6.9 um of where the placer put them, but its route did not converge there (above).
 - Repeated code that `duplicates` still lists: the scan, reset and bench top levels declare the same port list each, and the three repair stages on a routed database each report their slack with the same lines. The cells and nets of a repair, the retried detailed route and the scan-chain walk are shared procedures in `flow/lib/`.
