@@ -184,7 +184,7 @@ test.
 
 ``runs/signoff.csv`` holds the main sign-off figures that the ``record``
 check compares each run with. It is written by ``signoff run
-signoff/trc.toml --record``, here by the sign-off run of R5, and is renewed
+signoff/trc.toml --record``, here by a recording run on R7's build, and is renewed
 the same way after a change that moves the figures.
 
 ``runs/r3_loop_analysis.rst`` follows the grant-and-pop loop from P4 and R2
