@@ -35,7 +35,7 @@ eco-src: build/eco1/src/.done build/eco2/src/.done
 # after a repair, and the finishing.
 ECO_CORES ?= 6
 ECO_ROUTE_CORES ?= $(ROUTE_CORES)
-# Above this many open nets the detailed route clears every signal net's wires and routes the block anew
+# Above this many open nets every signal net's wires are cleared and the block is routed anew, globally and in detail
 ECO_ROUTE_ANEW ?= 1000
 ECO_MOVE_BUDGET = 400
 # Results folder of the base build that eco1 starts from
@@ -108,11 +108,11 @@ $$($(1)_RESULTS)/5_5_eco_repaired.odb: $$($(1)_STAMPS)/patch
 
 $$($(1)_STAMPS)/guides: $$($(1)_RESULTS)/5_5_eco_repaired.odb FORCE
 	$$(call eco_stamp,$$@,$$< $$($(1)_RESULTS)/5_5_eco_repaired.sdc flow/eco/guides.tcl flow/trc/route.tcl,SOURCES \
-		LIBRARIES ROUTING)
+		LIBRARIES ROUTING,$$(ECO_ROUTE_ANEW))
 
 $$($(1)_RESULTS)/5_5_eco_placed.odb: $$($(1)_STAMPS)/guides
 	$$($(1)_STEP) guides $$($(1)_ORFS) run RUN_SCRIPT=flow/eco/guides.tcl RUN_LOG_NAME_STEM=5_5_eco_guides \
-		TRC_ECO_GUIDES_IN=5_5_eco_repaired TRC_ECO_GUIDES_OUT=5_5_eco_placed
+		TRC_ECO_GUIDES_IN=5_5_eco_repaired TRC_ECO_GUIDES_OUT=5_5_eco_placed TRC_ECO_ROUTE_ANEW=$$(ECO_ROUTE_ANEW)
 	test -s $$@
 
 $$($(1)_STAMPS)/route: $$($(1)_RESULTS)/5_5_eco_placed.odb FORCE
@@ -143,7 +143,8 @@ $$($(1)_RESULTS)/5_route.odb: $$($(1)_STAMPS)/timing
 		TRC_ECO_TIMING_REPAIR=$$(ECO_TIMING_REPAIR)
 	@if [ -e $$($(1)_RESULTS)/5_6_eco_repair.odb ]; then \
 		$$($(1)_ORFS) run RUN_SCRIPT=flow/eco/guides.tcl RUN_LOG_NAME_STEM=5_6_eco_guides \
-			TRC_ECO_GUIDES_IN=5_6_eco_repair TRC_ECO_GUIDES_OUT=5_6_eco_repair_guided && \
+			TRC_ECO_GUIDES_IN=5_6_eco_repair TRC_ECO_GUIDES_OUT=5_6_eco_repair_guided \
+			TRC_ECO_ROUTE_ANEW=$$(ECO_ROUTE_ANEW) && \
 		$$($(1)_TIMED) reroute $$(ROUTE_WAIT) $$($(1)_ORFS) run RUN_SCRIPT=flow/eco/route.tcl \
 			RUN_LOG_NAME_STEM=5_6_eco_route TRC_ECO_ROUTE_IN=5_6_eco_repair_guided TRC_ECO_ROUTE_OUT=5_6_eco_rerouted \
 			TRC_ECO_ROUTE_THREADS=$$(ECO_ROUTE_CORES) TRC_ECO_ROUTE_ANEW=$$(ECO_ROUTE_ANEW) && \

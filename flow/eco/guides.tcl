@@ -1,6 +1,6 @@
 # GLOBAL ROUTE OF THE PATCHED NETS
-# The nets that the patch left without wires are routed globally, on top of the routed block, so that the detailed
-# route of the next step finds guides for them.
+# The nets that the patch left without wires are routed globally, so that the detailed route of the next step finds
+# guides for them.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(TRC_ECO_GUIDES_IN).odb $::env(TRC_ECO_GUIDES_IN).sdc
 set block [ord::get_db_block]
@@ -14,33 +14,56 @@ proc open_nets {block} {
   return $nets
 }
 
-# A full global route counts the wires of the routed nets as blockages and routes those nets once more on top, which
-# left it overflowing after 36 rounds. The incremental route takes the other nets' guides as they are, but it
-# routes only nets that it sees made or connected: neither a net that stood in the database when it started nor one
-# that had a pin taken off and put back got guides. So every open net is made again under the router's eyes, with
-# its name, type, rule and pins.
-source $::env(PRE_GLOBAL_ROUTE_TCL)
-global_route -start_incremental
-set made 0
-foreach net [open_nets $block] {
-  set name [$net getName]
-  set fresh [odb::dbNet_create $block "${name}_eco_fresh"]
-  $fresh setSigType [$net getSigType]
-  if {[$net getNonDefaultRule] ne "NULL"} { $fresh setNonDefaultRule [$net getNonDefaultRule] }
-  foreach iterm [$net getITerms] {
-    $iterm disconnect
-    $iterm connect $fresh
+# LARGE PATCHES
+# A patch that leaves more than TRC_ECO_ROUTE_ANEW nets open is routed anew, as the base is: every signal net loses
+# its wires and the whole block is routed globally from scratch. ECO 1 opened 3,490 nets; guides made for them
+# around the old wires took them through full layers, and the detailed route, anew from those guides, still had
+# 11,781 violations after two passes, against 2,963 in the base's route. Clock nets keep their wires, so the tree
+# stays as built; the global route counts those wires as blockages and routes the clock nets on top as well.
+# SMALL PATCHES
+# Otherwise only the open nets are routed, on top of the routed block. A full global route would count the wires of
+# the routed nets as blockages and route those nets once more on top, which left it overflowing after 36 rounds.
+# The incremental route takes the other nets' guides as they are, but it routes only nets that it sees made or
+# connected: neither a net that stood in the database when it started nor one that had a pin taken off and put back
+# got guides. So every open net is made again under the router's eyes, with its name, type, rule and pins.
+set open_count [llength [open_nets $block]]
+if {$open_count > $::env(TRC_ECO_ROUTE_ANEW)} {
+  set cleared 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] eq "CLOCK" || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr cleared
   }
-  foreach bterm [$net getBTerms] {
-    $bterm disconnect
-    $bterm connect $fresh
+  puts "ECO: $open_count open nets, over $::env(TRC_ECO_ROUTE_ANEW): the wires of $cleared more signal nets cleared,\
+    the block routed globally anew"
+  source $::env(PRE_GLOBAL_ROUTE_TCL)
+  pin_access
+  global_route -congestion_iterations 30 -congestion_report_iter_step 5 -verbose \
+    -congestion_report_file $::env(REPORTS_DIR)/$::env(TRC_ECO_GUIDES_OUT)_congestion.rpt
+} else {
+  source $::env(PRE_GLOBAL_ROUTE_TCL)
+  global_route -start_incremental
+  set made 0
+  foreach net [open_nets $block] {
+    set name [$net getName]
+    set fresh [odb::dbNet_create $block "${name}_eco_fresh"]
+    $fresh setSigType [$net getSigType]
+    if {[$net getNonDefaultRule] ne "NULL"} { $fresh setNonDefaultRule [$net getNonDefaultRule] }
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $fresh
+    }
+    foreach bterm [$net getBTerms] {
+      $bterm disconnect
+      $bterm connect $fresh
+    }
+    odb::dbNet_destroy $net
+    $fresh rename $name
+    incr made
   }
-  odb::dbNet_destroy $net
-  $fresh rename $name
-  incr made
+  puts "ECO: $made open nets made again for the global route"
+  global_route -end_incremental
 }
-puts "ECO: $made open nets made again for the global route"
-global_route -end_incremental
 
 set unguided {}
 foreach net [open_nets $block] {

@@ -10,8 +10,8 @@ set drc_report $::env(REPORTS_DIR)/$::env(TRC_ECO_ROUTE_OUT)_drc.rpt
 # LARGE PATCHES
 # A patch that leaves many nets open is routed anew. ECO 1 opened 3,488 nets among the crossbar and grant logic,
 # and the router, working around the old wires, still had 8,411 violations after four passes and 80 minutes. So
-# above the limit every signal net loses its wires and is routed from its guides, as in the base's route. Clock
-# nets keep theirs.
+# above the limit every signal net loses its wires and is routed from its guides, as in the base's route; the
+# guides step has then already cleared them and routed the block globally anew. Clock nets keep their wires.
 set open_nets 0
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getWire] ne "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
