@@ -167,6 +167,18 @@ their typical-only views and is an estimate.
      - 0
      - 8,246
      - R7: the base signed off, and the ECO revisions on its database
+   * - E2
+     - 12
+     - ECO 1 patch on R7's database, routed anew (f67913f), stopped in the detailed route
+     - not counted
+     - 1,866 added, 1,180 removed
+     - +3.0 (patch repair, estimates)
+     - 0
+     - +10.0 (estimates)
+     - 0
+     - 3,360 after four router passes
+     - not counted
+     - R7: the base signed off, and the ECO revisions on its database
 
 P2 and P3 were placed by the flow as it stood just before commit 7cef093.
 P4 is the same flow as committed there, rebuilt from a clean checkout by the

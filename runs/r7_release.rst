@@ -147,3 +147,112 @@ except the clock skew within a branch, which stays in ``signoff/pending``:
      - 0
 
 The loop's slack at placement was +143.6 ps (R6's placement).
+
+``signoff run signoff/trc.toml --release`` on R7's build (6 parallel
+checks, ``--out build/release/trc``, the command line of ``make release``)::
+
+   SIGNOFF PASS trc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its mutant draw left the same two survivors as the release run on R5
+(``trc_cause_count.sv`` line 36, bit 17, and ``trc_hist.sv`` line 204, bit
+24), which the long bench catches in the normal run: 28 of 30 and 20 of 20,
+within the release's bars. ``runs/signoff.csv`` was then renewed by
+``signoff run signoff/trc.toml --record`` on the same build (28 checks
+passed, record not applicable while it records).
+
+Hold buffers in R7's final layout (``make hold-classes``): 2,847, of them
+1,463 on functional D pins only, 1,025 on scan inputs only, 196 on both,
+162 on SRAM inputs and 1 on a D pin and an SRAM input (R5: 3,051).
+
+ECO 1 on R7's database
+----------------------
+
+ECO 1 started from R7's final database. Plan and patch at 490a43e::
+
+   ECO: the patched netlist equals the new one at all 20170 endpoints
+   ECO: 1866 cells added
+   ECO: 1180 cells removed
+   ECO: 205 instances of the start moved or resized, 1130 removed
+   ECO: 3491 nets with changed or moved pins, 1567 routed nets cleared
+
+The patch's legalization moved no cell more than 7.3 um, and its repair's
+4.8 um; its repair ended at setup +3.0 ps and hold +10.0 ps on placement
+estimates. The plan took 8 minutes and the patch 15.
+
+The first detailed route anew kept the guides that the incremental global
+route had made for the 3,490 open nets around the old wires, and the base's
+guides for the rest. Its passes, against the base's own route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - ECO 1, violations
+     - base (R6), violations
+   * - 0
+     - 30,668
+     - 20,190
+   * - 1
+     - 12,098
+     - 2,963
+   * - 2
+     - 11,519 at 30%, stopped
+     - 2,400
+
+Pass 1 left shorts and end-of-line keep-outs on every layer from M2 to M7,
+where the base's had few above M3: the new nets' guides ran through layers
+that the old wires had filled. The route was stopped after 72 minutes
+(passes 0 and 1 ran beside the base's release and recording runs and the CI
+rehearsal, at 28 and 32 minutes). From f67913f the guides step of a patch
+over ``ECO_ROUTE_ANEW`` open nets clears every signal net's wires and routes
+the block globally from scratch (clock nets keep their wires), with the
+base's layer adjustments: no overflow, 553,839 um (the base's global route:
+574,425 um), 49 seconds.
+
+The second route anew, on those guides (commit f67913f), in the same
+checkout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - ECO 1, violations
+     - minutes
+     - base (R6), violations
+   * - 0
+     - 31,184
+     - 19
+     - 20,190
+   * - 1
+     - 7,101
+     - 28
+     - 2,963
+   * - 2
+     - 5,381
+     - 20
+     - 2,400
+   * - 3
+     - 3,360
+     - 19
+     - 74
+
+It converges, but far slower than the base's route: after pass 3 there
+were still shorts and end-of-line keep-outs on M4 to M6 (163, 54 and 24
+shorts; 425, 180 and 42 keep-outs), where the base had next to none after
+pass 1. Two causes are left to tell apart. The clock nets kept their
+wires, and the global route, which counts them as blockages, routed them
+once more on top, so the signal guides near the clock wires may be too
+narrow. And the patch packed 686 more cells around the arbiters and the
+crossbar, where the base had none to spare (no room was reserved there).
+The router's report of the remaining violations, which shows where they
+are, is written only when the route ends.
+
+Not done
+--------
+
+- ECO 1's detailed route was stopped with the working session, after the
+  passes above; its timing check, finishing, views, sign-off and own checks
+  have not run. The stage stamps keep the plan, patch and guides, so the
+  next ``make signoff`` in this checkout starts at the detailed route.
+- ECO 2 has not started on ECO 1's database, and ``signoff run --release``
+  has run on the base only.
