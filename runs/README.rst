@@ -176,7 +176,7 @@ their typical-only views and is an estimate.
      - 0
      - +10.0 (estimates)
      - 0
-     - 3,360 after four router passes
+     - 3,179 after five router passes
      - not counted
      - R7: the base signed off, and the ECO revisions on its database
 

@@ -229,17 +229,22 @@ checkout:
      - 2,963
    * - 2
      - 5,381
-     - 20
+     - 21
      - 2,400
    * - 3
      - 3,360
      - 19
      - 74
+   * - 4
+     - 3,179
+     - 15
+     - 1
 
-It converges, but far slower than the base's route: after pass 3 there
-were still shorts and end-of-line keep-outs on M4 to M6 (163, 54 and 24
-shorts; 425, 180 and 42 keep-outs), where the base had next to none after
-pass 1. Two causes are left to tell apart. The clock nets kept their
+It converges, but far slower than the base's route: after pass 4 there
+were still shorts and end-of-line keep-outs on M4 to M6 (153, 52 and 24
+shorts; 427, 168 and 42 keep-outs), where the base had next to none after
+pass 1. Pass 4 used 45 minutes of processor time in 15 (three threads' worth
+of 12), so the violations lie in few regions of the block. Two causes are left to tell apart. The clock nets kept their
 wires, and the global route, which counts them as blockages, routed them
 once more on top, so the signal guides near the clock wires may be too
 narrow. And the patch packed 686 more cells around the arbiters and the
@@ -250,8 +255,7 @@ are, is written only when the route ends.
 Not done
 --------
 
-- ECO 1's detailed route was stopped with the working session, after the
-  passes above; its timing check, finishing, views, sign-off and own checks
+- ECO 1's detailed route was stopped after the passes above, 102 minutes in; its timing check, finishing, views, sign-off and own checks
   have not run. The stage stamps keep the plan, patch and guides, so the
   next ``make signoff`` in this checkout starts at the detailed route.
 - ECO 2 has not started on ECO 1's database, and ``signoff run --release``

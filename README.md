@@ -8,7 +8,7 @@ The picture shows the final layout of run R7 (the base): logic (light blue), flo
 
 ## Status
 
-The base revision (first stepping) is **signed off at commit 490a43e**: run R7 gave `SIGNOFF PASS` on `signoff/trc.toml` (29 checks passed). R7 is `make -j2 signoff` in R6's checkout, a clean clone of 9443591 with an empty build folder, called again at ff30170, 04f12fc and 490a43e; the stage stamps redid only the stages whose inputs had changed, which for the base was the repair stage on the routed database and what follows it (`runs/r7_release.rst`). `signoff run signoff/trc.toml --release` on R7's build passed too (29 checks). Later commits change the ECO stage, records and documents only, none of the base's stage inputs. The project's own checks pass except the clock skew within a branch, which stays open in `signoff/pending`. The ECO revision (second stepping) is **not signed off**: ECO 1 on R7's database was still in its detailed route when these figures were taken, and ECO 2 and the release runs follow it. Base figures below come from R7 unless another run is named.
+The base revision (first stepping) is **signed off at commit 490a43e**: run R7 gave `SIGNOFF PASS` on `signoff/trc.toml` (29 checks passed). R7 is `make -j2 signoff` in R6's checkout, a clean clone of 9443591 with an empty build folder, called again at ff30170, 04f12fc and 490a43e; the stage stamps redid only the stages whose inputs had changed, which for the base was the repair stage on the routed database and what follows it (`runs/r7_release.rst`). `signoff run signoff/trc.toml --release` on R7's build passed too (29 checks). Later commits change the ECO stage, records and documents only, none of the base's stage inputs. The project's own checks pass except the clock skew within a branch, which stays open in `signoff/pending`. The ECO revision (second stepping) is **not signed off**: ECO 1 on R7's database has not finished its detailed route (3,179 violations after five passes, stopped), and ECO 2 and the release runs follow it. Base figures below come from R7 unless another run is named.
 
 | target | specification | base (first stepping) | ECO revision (second stepping) |
 | --- | --- | --- | --- |
@@ -57,7 +57,7 @@ Closed:
 
 Open:
 - Clock skew within a branch: in R7 the ungated branch with the SRAM clock pins spreads 42.5, 30.9 and 31.7 ps at SS, TT and FF against 30 ps (best R5: 34.4, 30.1, 29.0 ps); the other 78 branches are within 30 ps. The leaf balance steps by one clock buffer on estimated wires, and the routed result came out 14 ps wider than the tree stage's estimate; a finer step or a second balance on global-route parasitics is the next attempt. Four attempts (R1 to R4) have not closed it, so it stays in `signoff/pending`.
-- The ECO revision: ECO 1 on R7's database is being built (`runs/r7_release.rst`). Its patch added 1,866 cells and removed 1,180 (205 start instances moved or resized, largest displacement 7.3 um; setup +3.0 ps and hold +10.0 ps on placement estimates) and opened 3,490 nets. Routed anew on guides made around the old wires, it still had 12,098 violations after two router passes and was stopped; with the block routed globally from scratch (commit f67913f; no overflow) the detailed route anew had 7,101 after two passes (the base's route: 2,963) and was still running when these figures were taken. ECO 1's timing check, finishing, views and sign-off, then ECO 2 on ECO 1's routed database, `make release` and release 1.0 are still to come.
+- The ECO revision: ECO 1 on R7's database is being built (`runs/r7_release.rst`). Its patch added 1,866 cells and removed 1,180 (205 start instances moved or resized, largest displacement 7.3 um; setup +3.0 ps and hold +10.0 ps on placement estimates) and opened 3,490 nets. Routed anew on guides made around the old wires, it still had 12,098 violations after two router passes and was stopped; with the block routed globally from scratch (commit f67913f; no overflow) the detailed route anew still had 3,179 after five passes (the base's route: 1 after five) and was stopped; the remaining violations lie in few regions, which are still to be found. ECO 1's timing check, finishing, views and sign-off, then ECO 2 on ECO 1's routed database, `make release` and release 1.0 are still to come.
 - A complete `make signoff` does not fit one working session here: the base takes about four hours of run time (R6: 93 minutes to the routed database; R7: 100 minutes for the repair stage with its two router passes, 8 for finishing, 16 for the sign-off run and 8 for the own checks), and each revision adds an estimated two to three hours, most of it in detailed routing. The stage stamps let a stopped `make signoff` go on where it stopped.
 - ECO 1's patch costs about 137 cells per arbiter and no flop, against the plan's 60 gates and one flop (`eco/eco1/1_rtl.patch`, reason in its specification change).
 - Room around the ring arbiters and the register block for the ECO cells was not reserved. ECO 1's patch found room for its 1,866 cells within 6.9 um of where the placer put them, but its route did not converge there (above).
