@@ -157,7 +157,7 @@ diff -ruN a/rtl/trc_ring_arb.sv b/rtl/trc_ring_arb.sv
    assign active = (|req) | stage_valid;
  
    // CLOCK GATE
-@@ -70,11 +68,55 @@
+@@ -70,11 +68,57 @@
      end
    end
  
@@ -198,14 +198,16 @@ diff -ruN a/rtl/trc_ring_arb.sv b/rtl/trc_ring_arb.sv
    // A request always wins a grant unless the ring is full, so the push is
    // taken from the requests directly and not through the grant.
 -  assign grant = full ? '0 : (any_above ? (req_above & ~before_above) : (req & ~before_any));
++  // Each grant is vetoed by the full ring before the select, so the plain
++  // grant is the base revision's grant, and the select is the last level.
 +  logic [NUM_SLOTS-1:0] plain_grant;
 +  logic [NUM_SLOTS-1:0] final_grant;
 +  logic [NUM_SLOTS-1:0] plain_above_next;
 +  logic [NUM_SLOTS-1:0] final_above_next;
 +
-+  assign plain_grant = any_above ? (req_above & ~before_above) : (req & ~before_any);
-+  assign final_grant = final_any_above ? (final_above & ~final_before_above) : (final_req & ~final_before_any);
-+  assign grant = full ? '0 : (finals_first ? final_grant : plain_grant);
++  assign plain_grant = full ? '0 : (any_above ? (req_above & ~before_above) : (req & ~before_any));
++  assign final_grant = full ? '0 : (final_any_above ? (final_above & ~final_before_above) : (final_req & ~final_before_any));
++  assign grant = finals_first ? final_grant : plain_grant;
    assign push = ~full & (|req);
 -  assign above_next = any_above ? before_above : before_any;
 +
@@ -215,7 +217,7 @@ diff -ruN a/rtl/trc_ring_arb.sv b/rtl/trc_ring_arb.sv
  
    always_ff @(posedge arb_clk) begin
      if (rst) begin
-@@ -111,5 +153,10 @@
+@@ -111,5 +155,10 @@
    assert property (@(posedge clk) disable iff (rst) (grant & (grant - 1'b1)) == '0);
    assert property (@(posedge clk) disable iff (rst) (grant & ~req) == '0);
    assert property (@(posedge clk) disable iff (rst) !(full && push));
