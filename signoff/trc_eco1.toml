@@ -31,6 +31,15 @@ model = ["macros/fakeram_256x64.v"]
 name = "fakeregfile_128x64"
 model = ["macros/fakeregfile_128x64.v"]
 
+# LONG BENCH
+# The base's long bench, on this revision's patched model and bench, counts for coverage and mutants as in the base.
+[[extra_bench]]
+top = "trc_long_tb"
+files = ["build/eco1/src/model/trc_model.sv", "build/eco1/src/tb/trc_bus.sv", "build/eco1/src/tb/trc_bench_pkg.sv",
+  "build/eco1/src/tb/trc_long_tb.sv"]
+plusargs = ["+test=counter_carry", "+test=hist_carry", "+test=loss_saturation"]
+timescale = "1ns/1ps"
+
 # MODES
 [[mode]]
 name = "func"
