@@ -217,7 +217,7 @@ their typical-only views and is an estimate.
      - E3 to E6: ECO 1 on R7's database, routed again
    * - E6
      - 12
-     - E5's patch, opened nets routed around the old wires (a1bbd63); detailed route running at the record
+     - E5's patch, opened nets routed around the old wires (a1bbd63); detailed route stopped with the working session after three passes
      - not counted
      - 1,866 added, 1,180 removed
      - not timed
@@ -227,6 +227,30 @@ their typical-only views and is an estimate.
      - 3,071 after three router passes
      - not counted
      - E3 to E6: ECO 1 on R7's database, routed again
+   * - R8
+     - 12
+     - clean clone of eabe735 on a new machine, ``make -j2 verdict-base``, sign-off
+     - 52,947
+     - 51,577
+     - +6.2 (sign-off)
+     - 0
+     - +8.9 (sign-off)
+     - 0
+     - 0
+     - 8,246
+     - R8 and E7: the base rebuilt, and ECO 1 with a smaller patch
+   * - E7
+     - 12
+     - ECO 1 on R8's database with the plan of 39c7d62 (dab03a5); detailed route running at the record
+     - not counted
+     - 842 added, 99 removed
+     - +4.3 (patch, placement estimates)
+     - 0 (patch)
+     - +10.0 (patch)
+     - not read
+     - routing at the record
+     - not counted
+     - R8 and E7: the base rebuilt, and ECO 1 with a smaller patch
 
 P2 and P3 were placed by the flow as it stood just before commit 7cef093.
 P4 is the same flow as committed there, rebuilt from a clean checkout by the

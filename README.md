@@ -8,13 +8,13 @@ The picture shows the final layout of run R7 (the base): logic (light blue), flo
 
 ## Status
 
-The base revision (first stepping) is **signed off at commit 490a43e**: run R7 gave `SIGNOFF PASS` on `signoff/trc.toml` (29 checks passed). R7 is `make -j2 signoff` in R6's checkout, a clean clone of 9443591 with an empty build folder, called again at ff30170, 04f12fc and 490a43e; the stage stamps redid only the stages whose inputs had changed, which for the base was the repair stage on the routed database and what follows it (`runs/r7_release.rst`). `signoff run signoff/trc.toml --release` on R7's build passed too (29 checks). Later commits change the ECO stage, records and documents only, none of the base's stage inputs. The project's own checks pass except the clock skew within a branch, which stays open in `signoff/pending`. The ECO revision (second stepping) is **not signed off**: ECO 1 on R7's database now routes without a violation (run E5, commit 448f3d7, `runs/r8_eco.rst`), but its extracted timing after that route misses setup by 241.7 ps on the grant-and-pop loop, and its timing repair met the margins only by changing 555 start instances, over the 400 allowed; its closure, finishing, sign-off, ECO 2 and the release runs follow. Base figures below come from R7 unless another run is named.
+The base revision (first stepping) is **signed off at commit 490a43e**: run R7 gave `SIGNOFF PASS` on `signoff/trc.toml` (29 checks passed). R7 is `make -j2 signoff` in R6's checkout, a clean clone of 9443591 with an empty build folder, called again at ff30170, 04f12fc and 490a43e; the stage stamps redid only the stages whose inputs had changed, which for the base was the repair stage on the routed database and what follows it (`runs/r7_release.rst`). `signoff run signoff/trc.toml --release` on R7's build passed too (29 checks). Later commits change the ECO stage, records and documents only, none of the base's stage inputs. The project's own checks pass except the clock skew within a branch, which stays open in `signoff/pending`. Run R8 built the base again from a clean checkout of eabe735 on a new machine (`make -j2 verdict-base`, `runs/r9_eco.rst`): `SIGNOFF PASS` (28 checks passed; the lock is compared by `signoff lock`, which passed) with R7's figures, and the same own-check verdicts. The ECO revision (second stepping) is **not signed off**. ECO 1's plan now adds 842 cells in place of 1,866 (commit 39c7d62): each new grant is the base's grant with a select after it, and only the pointer registers take copies of their cones. On R8's database (run E7) its patch met setup (+4.3 ps) and hold (+10.0 ps) on placement estimates and the start's extraction, with 239 start instances moved or resized; its detailed route was running when this was written. ECO 1's timing after the route, finishing and sign-off, ECO 2, and the release runs follow. Base figures below come from R7 and are equal in R8 unless another run is named.
 
 | target | specification | base (first stepping) | ECO revision (second stepping) |
 | --- | --- | --- | --- |
 | `mc_clk` setup, both modes, SS/TT/FF, extracted | slack >= 0 with 30 ps uncertainty, 5% OCV | +6.2 ps (`func`, SS, ring 1's arbiter to its write count) | not built |
-| hold, both modes, every corner | slack >= 0 with 8 ps uncertainty | +8.9 ps (FF, a functional D pin) | ECO 1 after its route: -19.9 ps (E5, FF, a scan input); not closed within the move budget |
-| grant-and-pop loop | 80 ps reserve in the base, for ECO 1 | 104.7 ps at sign-off (`make loop-slack`), 143.6 ps at placement | ECO 1 spends it: setup +3.0 ps after the patch's repair on placement estimates, **-241.7 ps** on the extracted parasitics of its clean route (E5, SS, ring 3's arbiter); the repair's +3.0 ps took 555 moved or resized start instances, over the 400 allowed |
+| hold, both modes, every corner | slack >= 0 with 8 ps uncertainty | +8.9 ps (FF, a functional D pin) | ECO 1 after its patch: +10.0 ps on placement estimates (E7); not timed after its route |
+| grant-and-pop loop | 80 ps reserve in the base, for ECO 1 | 104.7 ps at sign-off (`make loop-slack`), 143.6 ps at placement | ECO 1 spends it: setup -635.7 ps before and +4.3 ps after the patch's repair, on placement estimates for the changed nets and the start's extraction for the others (E7, SS); not timed after its route. The earlier plan missed by 241.7 ps after its route (E5) |
 | port registers against the mean clock arrival | 50 ps | 17.4 ps (SS) | not built |
 | clock-pin slew | 60 ps at TT | 48.8 ps | not built |
 | slew, capacitance | 320 ps, 23.04 fF | 270.3 ps (SS), 13.1 fF (FF) | not built |
@@ -24,8 +24,8 @@ The base revision (first stepping) is **signed off at commit 490a43e**: run R7 g
 | sample flag latency | <= 4 cycles after accept | 3 cycles, every run | bench passes on the patched sources |
 | ECO 1 function | FINAL ahead of STEP above 384 records | not in the base | bench 16 of 16 items on the patched sources (`make ci-eco`) |
 | ECO 2 function | sticky sample-missed status and its mask | not in the base | bench 16 of 16 items on the patched sources (`make ci-eco`) |
-| cells | about 50,000 (45,000 to 55,000 placed) | 51,577 placed; 52,947 synthesized; 56,737 in the final layout | ECO 1 on R7's database: 1,866 added, 1,180 removed (E5) |
-| moved instances | at most 400 per ECO | not applicable | ECO 1 on R7's database: 238 moved or resized by its patch, 555 after its timing repair, which the stage stopped (E5, stage's count); the sign-off figure `cells_moved` on R3's patch was 54, since it leaves resized and removed cells out |
+| cells | about 50,000 (45,000 to 55,000 placed) | 51,577 placed; 52,947 synthesized; 56,737 in the final layout | ECO 1 on R8's database: 842 added, 99 removed by the patch (E7; the earlier plan: 1,866 and 1,180, E5) |
+| moved instances | at most 400 per ECO | not applicable | ECO 1 on R8's database: 239 moved or resized by its patch (E7, stage's count); the timing step after the route holds the start's instances (commit c768b05). The earlier plan needed 555 after its timing repair (E5), and the stage stopped it. The sign-off figure `cells_moved` on R3's patch was 54, since it leaves resized and removed cells out |
 | outline | 1.8:1; die area 29,800 to 29,900 um2 | core 127.170 x 228.960 um, die 129.330 x 231.120 um = 29,891 um2 | the base's, frozen |
 | utilization | 46% | 47.6% placed | not built |
 | SLVT share | <= 25% of cells | 5.5% | not built |
@@ -33,13 +33,13 @@ The base revision (first stepping) is **signed off at commit 490a43e**: run R7 g
 | scan chains | 0 to 7 within 5%, 8 on `cfg_clk` | 1,176 flops each, chain 8 with 80 | not built |
 | hold buffers | few on scan inputs | 2,847, of them 1,025 on scan inputs only (`make hold-classes`) | not built |
 | static IR drop | <= 3% per rail | 2.89% (estimate) | not built |
-| routing, DRC, LVS | clean | clean | ECO 1's route anew: no router violation (E5); sign-off DRC and LVS not run |
+| routing, DRC, LVS | clean | clean | ECO 1 (E7): routing at the time of writing; sign-off DRC and LVS not run |
 | equivalence, RTL check, gate-level bench | pass | pass | not built |
-| RTL lines and branches covered | >= 90% | all lines; 278 of 279 branches (`trc_filter.sv:152` is reached by no functional input) | lines 100% on the patched sources, measured before ECO 1's mask became a generate loop; not rerun |
-| mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20; 28 of 30 and 20 of 20 with `--release`, which leaves out the long bench that catches the other two | 30 of 30, 20 of 20 on the patched sources, measured before that change; not rerun |
+| RTL lines and branches covered | >= 90% | all lines; 278 of 279 branches (`trc_filter.sv:152` is reached by no functional input) | with the long bench (commit dab03a5): ECO 1's sources all 792 lines and 288 of 289 branches, the ECO revision's all 797 lines and 290 of 291 branches (`trc_filter.sv:152` in both) |
+| mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20; 28 of 30 and 20 of 20 with `--release`, which leaves out the long bench that catches the other two | 30 of 30 and 20 of 20 on each revision's patched sources, with the long bench (commit dab03a5) |
 | power on the workload | reported | 62.6 mW at TT (estimate) | not built |
 
-SRAM paths rest on the macros' typical-only views, so their timing figures are estimates. Run records: `runs/r8_eco.rst` (ECO 1, E3 to E6), `runs/r7_release.rst` (R7), `runs/r6_eco.rst` (R6 and the first ECO runs), `runs/r4_closure.rst` (R4 and R5), `runs/README.rst` (every run).
+SRAM paths rest on the macros' typical-only views, so their timing figures are estimates. Run records: `runs/r9_eco.rst` (R8 and ECO 1's E7), `runs/r8_eco.rst` (ECO 1, E3 to E6), `runs/r7_release.rst` (R7), `runs/r6_eco.rst` (R6 and the first ECO runs), `runs/r4_closure.rst` (R4 and R5), `runs/README.rst` (every run).
 
 ## Closed and open
 
@@ -57,10 +57,10 @@ Closed:
 
 Open:
 - Clock skew within a branch: in R7 the ungated branch with the SRAM clock pins spreads 42.5, 30.9 and 31.7 ps at SS, TT and FF against 30 ps (best R5: 34.4, 30.1, 29.0 ps); the other 78 branches are within 30 ps. The leaf balance steps by one clock buffer on estimated wires, and the routed result came out 14 ps wider than the tree stage's estimate; a finer step or a second balance on global-route parasitics is the next attempt. Four attempts (R1 to R4) have not closed it, so it stays in `signoff/pending`.
-- The ECO revision: ECO 1 on R7's database (`runs/r8_eco.rst`, `runs/r7_release.rst`). Its patch adds 1,866 cells and removes 1,180. Routed anew, it kept 3,000 and more violations in one area of 20 by 30 um where the four arbiters and the slots meet, where 889 of its 1,801 new cells had been packed (5 um squares up to 96% full; the base's inside the core: at most 79%). With four sites of padding either side of each new cell and the clock nets' wires cleared too (E5, commit 448f3d7), the route anew ended with no violation after 12 passes and 94 minutes. On its extracted parasitics, setup misses by 241.7 ps (TNS -54.9 ns), on a chain of new cells that the padded legalization had spread out of line (one cell 24 to 27 um from both its neighbours on the path), hold misses by 19.9 ps (a scan input whose capture clock arrives 50 ps after its launch clock, at FF) and slew by up to 32.7 ps at 25 pins. The clock nets were routed again in E5; how far that moved the tree's arrivals against R7 is not yet measured. The ECO stage's timing repair, run here on a routed ECO for the first time, stopped on EST-0104 (inconsistent parasitics state) and was mended (commit 433f79b); it then met setup (+3.0 ps) and hold (+10.0 ps) on the extracted parasitics, but only by resizing or moving 555 start instances, and the move budget of 400 stopped the step. 107 of its 501 setup misses and all 30 hold misses go through no new cell: routing the whole block anew, clock nets included, cost the base's own timing as much as the new logic did. Commits a1bbd63 and c768b05 therefore route only the opened nets, around the old wires and with the padding kept (run E6, which keeps the signed-off clock and unchanged wires; 3,071 violations after pass 2, against E5's 4,581, and still routing when this was written), and hold the start's instances out of the timing repair (not yet run). Legalizing the loop's new cells by timing is the attempt after that. Still to come: ECO 1's timing, finishing, views and sign-off, ECO 2 on ECO 1's routed database, `make release` and release 1.0.
-- A complete `make signoff` does not fit one working session here: the base takes about four hours of run time (R6: 93 minutes to the routed database; R7: 100 minutes for the repair stage with its two router passes, 8 for finishing, 16 for the sign-off run and 8 for the own checks), and each revision adds an estimated two to three hours, most of it in detailed routing. The stage stamps let a stopped `make signoff` go on where it stopped.
-- ECO 1's patch costs about 137 cells per arbiter and no flop, against the plan's 60 gates and one flop (`eco/eco1/1_rtl.patch`, reason in its specification change).
-- Room around the ring arbiters and the register block for the ECO cells was not reserved. ECO 1's patch places each new cell at the middle of its placed neighbours and legalizes it with every other cell locked; this packed half of its cells into one area, and the padding that made that area routable spreads the loop's chain (above). Placing the new cells by timing as well as by room is the next attempt.
+- The ECO revision. ECO 1's first plan added 1,866 cells and removed 1,180, since it copied the staging muxes of two rings and every grant with the round robin in front of it. Its runs E3 to E6 on R7's database (`runs/r8_eco.rst`): packed into one area where the arbiters and slots meet, the new cells kept thousands of router violations there until four sites of padding spread them (E5, routed anew, clean after 12 passes); its extracted timing then missed setup by 241.7 ps on a chain of new cells that the padding had spread out of line, and 107 setup and all 30 hold misses lay on base paths, since the clock and every net had been routed again; its timing repair met the margins only with 555 start instances changed, over the 400 allowed. E6 routed only the opened nets around the old wires and was stopped after three passes (3,071 violations). Commit 39c7d62 changed the plan: each cut keeps its old driver and the new logic drives its loads, nets that only come near an old function are not cut, and `grant[0]` is cut where the cut in front of it is inexact (`runs/r9_eco.rst`). ECO 1 now adds 842 cells and its patch removes 99; on R8's database (E7) the fullest 5 um square with new cells holds 78% (E5: 84%), no new cell moved more than 9.8 um in legalization, and the patch's repair met setup (+4.3 ps) and hold (+10.0 ps) on placement estimates with 239 start instances changed. E7's detailed route was running when this was written (opened nets routed around the old wires, with the clock and unchanged nets on their signed-off wires). Still to come: ECO 1's timing after the route (the start's instances held, commit c768b05), finishing, views and sign-off; ECO 2 on ECO 1's routed database (its plan of 55 cells and its patch ran on a stand-in start, `runs/r9_eco.rst`); `make release` and release 1.0.
+- A complete `make signoff` does not fit one working session here: the base takes about four and a half hours of run time (R8 from a clean checkout: 4 hours 13 minutes to the GDS, of them about 100 minutes for the repair stage with its two router passes; 19 minutes for the sign-off run and 10 for the own checks), and each revision adds an estimated two to three hours, most of it in detailed routing. The stage stamps let a stopped `make signoff` go on where it stopped.
+- ECO 1 costs more than the plan's 60 gates and one flop: its patch adds 842 cells and no flop, about 105 per arbiter for the round robin of FINAL records, the fill test and the select, and the rest for copies of the pointer registers' cones (`eco/eco1/1_rtl.patch`, reason in its specification change).
+- Room around the ring arbiters and the register block for the ECO cells was not reserved. ECO 1's patch places each new cell at the middle of its placed neighbours and legalizes it, with four sites of padding, while every other cell is locked. With the smaller plan the area where the arbiters meet stays below 80% (E7), but the padding, chosen for the larger plan, still spreads the loop's chain; whether two sites would do has not been tried.
 - Repeated code that `duplicates` still lists: the scan, reset and bench top levels declare the same port list each, and the three repair stages on a routed database each report their slack with the same lines. The cells and nets of a repair, the retried detailed route and the scan-chain walk are shared procedures in `flow/lib/`.
 
 ## RTL freeze
