@@ -248,7 +248,7 @@ their typical-only views and is an estimate.
      - 0 (patch)
      - +10.0 (patch)
      - not read
-     - routing at the record
+     - 2,237 after two router passes
      - not counted
      - R8 and E7: the base rebuilt, and ECO 1 with a smaller patch
 

@@ -139,7 +139,12 @@ when the base's GDS was written, beside the base's views and sign-off.
   edge.
 - Guides: all 1,844 opened nets got guides from the incremental global
   route; the clock and every unchanged net keep their wires.
-- Detailed route: running when this record was written.
+- Detailed route (12 threads): 11,676 violations after pass 0 (about 20
+  minutes, with track assignment) and 2,237 after pass 1 (about 17 minutes);
+  E6 had 19,969 and 3,930, E5 24,773 and 5,166, the base's own route 20,190
+  and 2,963. It was still running when this record was written; the stage
+  stamps keep the plan, patch and guides, so the next ``make`` in this
+  checkout starts again at the detailed route.
 
 ECO 2's plan and patch ran once on a stand-in start (the patched database
 of the stand-in above, with ECO 1's netlist; own diagnostic runs): 55 cells
