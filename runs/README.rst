@@ -251,6 +251,18 @@ their typical-only views and is an estimate.
      - 2,237 after two router passes
      - not counted
      - R8 and E7: the base rebuilt, and ECO 1 with a smaller patch
+   * - R9
+     - 12
+     - clean clone of 9d9b077 on a new machine, ``make -j2 final``, then ``make -j2 verdict-base eco1-patch``
+     - 52,947
+     - 51,577
+     - +6.2 (repair stage's extraction)
+     - not read
+     - +8.9 (repair stage's extraction)
+     - 0
+     - router 0 (own route); 630 left by each repair round's router, read again with the clock rule
+     - not read
+     - R9: the base on a new machine, and the router's clock-rule violations
 
 P2 and P3 were placed by the flow as it stood just before commit 7cef093.
 P4 is the same flow as committed there, rebuilt from a clean checkout by the
