@@ -253,15 +253,27 @@ their typical-only views and is an estimate.
      - R8 and E7: the base rebuilt, and ECO 1 with a smaller patch
    * - R9
      - 12
-     - clean clone of 9d9b077 on a new machine, ``make -j2 final``, then ``make -j2 verdict-base eco1-patch``
+     - clean clone of 9d9b077 on a new machine, ``make -j2 final``, then ``make -j2 verdict-base eco1-patch``, sign-off
      - 52,947
      - 51,577
-     - +6.2 (repair stage's extraction)
-     - not read
-     - +8.9 (repair stage's extraction)
+     - +6.2 (sign-off)
      - 0
-     - router 0 (own route); 630 left by each repair round's router, read again with the clock rule
+     - +8.9 (sign-off)
+     - 0
+     - 0 (sign-off); the repair rounds' router read 630 against the clock rule
+     - 8,246
+     - R9: the base on a new machine, and the router's clock-rule violations
+   * - E8
+     - 12
+     - ECO 1 on R9's database (94436a8); detailed route stopped in its first pass
+     - not counted
+     - 842 added, 99 removed
      - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not counted
      - R9: the base on a new machine, and the router's clock-rule violations
 
 P2 and P3 were placed by the flow as it stood just before commit 7cef093.

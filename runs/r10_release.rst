@@ -20,8 +20,18 @@ stopping the router once, DRT-1231, and the retry getting through) left
 was slower than R8's: the GDS came after 4 hours 37 minutes (R8: 4 hours
 13 minutes), of which the repair stage took 2 hours 40 minutes.
 
-The sign-off run of ``make verdict-base`` on R9 is given below as far as it
-had come when this record was written.
+The sign-off run of ``make verdict-base`` (``signoff run signoff/trc.toml``,
+12 parallel checks) took 37 minutes beside ECO 1's plan and patch::
+
+   SIGNOFF PASS trc: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+The lock is not applicable in a checkout with no locked limits beside it.
+The ``record`` check passed 19 of 19 items against ``runs/signoff.csv``, and
+the figures equal R7's and R8's: setup +6.2 ps (``func``, SS), hold +8.9 ps
+(FF), cell area 8,245.8 um2, 62.6 mW at TT (an estimate, since the SRAMs
+have typical views only), port skew 17.4 ps, 0 DRC violations. The own
+checks of ``make verdict-base`` gave R8's verdicts: every check and its test
+passed except ``clock-skew``, open in ``signoff/pending``.
 
 The router's violations after a restart
 ---------------------------------------
@@ -66,5 +76,16 @@ router changed. Nets routed in the step keep their rule. The base's repair
 stage is left as it is, since it is a base stage: changing it would rebuild
 and sign off the base again.
 
-Not done in this record: ECO 1's detailed route with the change (E8), its
-timing step, finishing, views and sign-off; ECO 2; the release runs.
+E8: ECO 1 on R9's database
+--------------------------
+
+``make -j2 verdict-eco1`` in R9's checkout, at 94436a8. The plan (14
+minutes) and the patch gave E7's figures: 842 cells to add and the patched
+netlist equal to the new one at all 20,170 endpoints; 99 cells removed, 239
+start instances moved or resized and 107 removed; 1,844 nets with changed or
+moved pins, 947 of them routed nets cleared. The detailed route started with
+the rule taken off the 197 routed clock nets and was stopped by the end of
+the working session before its first pass ended.
+
+Not done in this record: ECO 1's detailed route to its end, its timing step,
+finishing, views and sign-off; ECO 2; the release runs.

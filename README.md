@@ -8,7 +8,7 @@ The picture shows the final layout of run R7 (the base): logic (light blue), flo
 
 ## Status
 
-The base revision (first stepping) is **signed off at commit 490a43e**: run R7 gave `SIGNOFF PASS` on `signoff/trc.toml` (29 checks passed). R7 is `make -j2 signoff` in R6's checkout, a clean clone of 9443591 with an empty build folder, called again at ff30170, 04f12fc and 490a43e; the stage stamps redid only the stages whose inputs had changed, which for the base was the repair stage on the routed database and what follows it (`runs/r7_release.rst`). `signoff run signoff/trc.toml --release` on R7's build passed too (29 checks). Later commits change the ECO stage, records and documents only, none of the base's stage inputs. The project's own checks pass except the clock skew within a branch, which stays open in `signoff/pending`. Run R8 built the base again from a clean checkout of eabe735 on a new machine (`make -j2 verdict-base`, `runs/r9_eco.rst`): `SIGNOFF PASS` (28 checks passed; the lock is compared by `signoff lock`, which passed) with R7's figures, and the same own-check verdicts. The ECO revision (second stepping) is **not signed off**. ECO 1's plan now adds 842 cells in place of 1,866 (commit 39c7d62): each new grant is the base's grant with a select after it, and only the pointer registers take copies of their cones. On R8's database (run E7) its patch met setup (+4.3 ps) and hold (+10.0 ps) on placement estimates and the start's extraction, with 239 start instances moved or resized; its detailed route, of the 1,844 opened nets around the old wires, left 11,676 violations after pass 0 and 2,237 after pass 1 (the base's own route: 20,190 and 2,963) and was still running when this was written. ECO 1's timing after the route, finishing and sign-off, ECO 2, and the release runs follow. Run R9 built the base a third time, from a clean checkout of 9d9b077 on another new machine, with R8's stage figures (`runs/r10_release.rst`). Its repair stage showed why E7's route could not have ended clean: a router started again on the routed block reads about 630 spacing violations between the clock tree's kept wires, which carry the tree builder's double-spacing rule, and the supply rails, and no pass clears them (both repair rounds ended their 64 passes at 630; the same database read with the rule taken off showed none). The ECO stage's detailed route now takes that rule off the kept clock nets while the router runs and gives it back afterwards; ECO 1's route with that change has not run yet. Base figures below come from R7 and are equal in R8 unless another run is named.
+The base revision (first stepping) is **signed off at commit 490a43e**: run R7 gave `SIGNOFF PASS` on `signoff/trc.toml` (29 checks passed). R7 is `make -j2 signoff` in R6's checkout, a clean clone of 9443591 with an empty build folder, called again at ff30170, 04f12fc and 490a43e; the stage stamps redid only the stages whose inputs had changed, which for the base was the repair stage on the routed database and what follows it (`runs/r7_release.rst`). `signoff run signoff/trc.toml --release` on R7's build passed too (29 checks). Later commits change the ECO stage, records and documents only, none of the base's stage inputs. The project's own checks pass except the clock skew within a branch, which stays open in `signoff/pending`. Run R8 built the base again from a clean checkout of eabe735 on a new machine (`make -j2 verdict-base`, `runs/r9_eco.rst`): `SIGNOFF PASS` (28 checks passed; the lock is compared by `signoff lock`, which passed) with R7's figures, and the same own-check verdicts. The ECO revision (second stepping) is **not signed off**. ECO 1's plan now adds 842 cells in place of 1,866 (commit 39c7d62): each new grant is the base's grant with a select after it, and only the pointer registers take copies of their cones. On R8's database (run E7) its patch met setup (+4.3 ps) and hold (+10.0 ps) on placement estimates and the start's extraction, with 239 start instances moved or resized; its detailed route, of the 1,844 opened nets around the old wires, left 11,676 violations after pass 0 and 2,237 after pass 1 (the base's own route: 20,190 and 2,963) and was stopped with its working session. ECO 1's timing after the route, finishing and sign-off, ECO 2, and the release runs follow. Run R9 built the base a third time, from a clean checkout of 9d9b077 on another new machine: `SIGNOFF PASS` (28 checks passed) with R7's figures (`runs/r10_release.rst`). Its repair stage showed why E7's route could not have ended clean: a router started again on the routed block reads about 630 spacing violations between the clock tree's kept wires, which carry the tree builder's double-spacing rule, and the supply rails, and no pass clears them (both repair rounds ended their 64 passes at 630; the same database read with the rule taken off showed none). The ECO stage's detailed route now takes that rule off the kept clock nets while the router runs and gives it back afterwards; ECO 1's route with that change (E8, on R9's database, whose plan and patch gave E7's figures) was stopped by the end of the session in its first pass. Base figures below come from R7 and are equal in R8 unless another run is named.
 
 | target | specification | base (first stepping) | ECO revision (second stepping) |
 | --- | --- | --- | --- |
@@ -33,7 +33,7 @@ The base revision (first stepping) is **signed off at commit 490a43e**: run R7 g
 | scan chains | 0 to 7 within 5%, 8 on `cfg_clk` | 1,176 flops each, chain 8 with 80 | not built |
 | hold buffers | few on scan inputs | 2,847, of them 1,025 on scan inputs only (`make hold-classes`) | not built |
 | static IR drop | <= 3% per rail | 2.89% (estimate) | not built |
-| routing, DRC, LVS | clean | clean | ECO 1 (E7): 2,237 router violations after pass 1 (the base's route: 2,963), still routing at the time of writing; sign-off DRC and LVS not run |
+| routing, DRC, LVS | clean | clean | ECO 1 (E7): 2,237 router violations after pass 1 (the base's route: 2,963), about 630 of them most likely the clock-rule reading of R9 (`runs/r10_release.rst`), stopped; sign-off DRC and LVS not run |
 | equivalence, RTL check, gate-level bench | pass | pass | not built |
 | RTL lines and branches covered | >= 90% | all lines; 278 of 279 branches (`trc_filter.sv:152` is reached by no functional input) | with the long bench (commit dab03a5): ECO 1's sources all 792 lines and 288 of 289 branches, the ECO revision's all 797 lines and 290 of 291 branches (`trc_filter.sv:152` in both) |
 | mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20; 28 of 30 and 20 of 20 with `--release`, which leaves out the long bench that catches the other two | 30 of 30 and 20 of 20 on each revision's patched sources, with the long bench (commit dab03a5) |
@@ -57,7 +57,7 @@ Closed:
 
 Open:
 - Clock skew within a branch: in R7 the ungated branch with the SRAM clock pins spreads 42.5, 30.9 and 31.7 ps at SS, TT and FF against 30 ps (best R5: 34.4, 30.1, 29.0 ps); the other 78 branches are within 30 ps. The leaf balance steps by one clock buffer on estimated wires, and the routed result came out 14 ps wider than the tree stage's estimate; a finer step or a second balance on global-route parasitics is the next attempt. Four attempts (R1 to R4) have not closed it, so it stays in `signoff/pending`.
-- The ECO revision. ECO 1's first plan added 1,866 cells and removed 1,180, since it copied the staging muxes of two rings and every grant with the round robin in front of it. Its runs E3 to E6 on R7's database (`runs/r8_eco.rst`): packed into one area where the arbiters and slots meet, the new cells kept thousands of router violations there until four sites of padding spread them (E5, routed anew, clean after 12 passes); its extracted timing then missed setup by 241.7 ps on a chain of new cells that the padding had spread out of line, and 107 setup and all 30 hold misses lay on base paths, since the clock and every net had been routed again; its timing repair met the margins only with 555 start instances changed, over the 400 allowed. E6 routed only the opened nets around the old wires and was stopped after three passes (3,071 violations). Commit 39c7d62 changed the plan: each cut keeps its old driver and the new logic drives its loads, nets that only come near an old function are not cut, and `grant[0]` is cut where the cut in front of it is inexact (`runs/r9_eco.rst`). ECO 1 now adds 842 cells and its patch removes 99; on R8's database (E7) the fullest 5 um square with new cells holds 78% (E5: 84%), no new cell moved more than 9.8 um in legalization, and the patch's repair met setup (+4.3 ps) and hold (+10.0 ps) on placement estimates with 239 start instances changed. E7's detailed route (opened nets routed around the old wires, with the clock and unchanged nets on their signed-off wires) left 11,676 violations after pass 0 and 2,237 after pass 1, fewer than the base's own route (20,190 and 2,963), and was still running when this was written. Still to come: ECO 1's timing after the route (the start's instances held, commit c768b05), finishing, views and sign-off; ECO 2 on ECO 1's routed database (its plan of 55 cells and its patch ran on a stand-in start, `runs/r9_eco.rst`); `make release` and release 1.0.
+- The ECO revision. ECO 1's first plan added 1,866 cells and removed 1,180, since it copied the staging muxes of two rings and every grant with the round robin in front of it. Its runs E3 to E6 on R7's database (`runs/r8_eco.rst`): packed into one area where the arbiters and slots meet, the new cells kept thousands of router violations there until four sites of padding spread them (E5, routed anew, clean after 12 passes); its extracted timing then missed setup by 241.7 ps on a chain of new cells that the padding had spread out of line, and 107 setup and all 30 hold misses lay on base paths, since the clock and every net had been routed again; its timing repair met the margins only with 555 start instances changed, over the 400 allowed. E6 routed only the opened nets around the old wires and was stopped after three passes (3,071 violations). Commit 39c7d62 changed the plan: each cut keeps its old driver and the new logic drives its loads, nets that only come near an old function are not cut, and `grant[0]` is cut where the cut in front of it is inexact (`runs/r9_eco.rst`). ECO 1 now adds 842 cells and its patch removes 99; on R8's database (E7) the fullest 5 um square with new cells holds 78% (E5: 84%), no new cell moved more than 9.8 um in legalization, and the patch's repair met setup (+4.3 ps) and hold (+10.0 ps) on placement estimates with 239 start instances changed. E7's detailed route (opened nets routed around the old wires, with the clock and unchanged nets on their signed-off wires) left 11,676 violations after pass 0 and 2,237 after pass 1, fewer than the base's own route (20,190 and 2,963), and was stopped with its working session. Still to come: ECO 1's timing after the route (the start's instances held, commit c768b05), finishing, views and sign-off; ECO 2 on ECO 1's routed database (its plan of 55 cells and its patch ran on a stand-in start, `runs/r9_eco.rst`); `make release` and release 1.0.
 - The base's repair stage runs its router for all 64 passes in each round, since the router reads about 630 violations between the clock tree's kept wires and the supply rails that its first route had left clean (R9, `runs/r10_release.rst`); about 80 minutes of the stage change nothing. The stage does not count its router's violations, and the layout is judged by the sign-off deck, which passed in R7 and R8. The ECO stage's route takes the clock rule off kept wires for that reason; the base's stage is left as signed off, since a change would rebuild the base.
 - A complete `make signoff` does not fit one working session here: the base takes about four and a half hours of run time (R8 from a clean checkout: 4 hours 13 minutes to the GDS, of them about 100 minutes for the repair stage with its two router passes; 19 minutes for the sign-off run and 10 for the own checks), and each revision adds an estimated two to three hours, most of it in detailed routing. The stage stamps let a stopped `make signoff` go on where it stopped.
 - ECO 1 costs more than the plan's 60 gates and one flop: its patch adds 842 cells and no flop, about 105 per arbiter for the round robin of FINAL records, the fill test and the select, and the rest for copies of the pointer registers' cones (`eco/eco1/1_rtl.patch`, reason in its specification change).
