@@ -265,14 +265,14 @@ their typical-only views and is an estimate.
      - R9: the base on a new machine, and the router's clock-rule violations
    * - E8
      - 12
-     - ECO 1 on R9's database (94436a8); detailed route stopped in its first pass
+     - ECO 1 on R9's database (94436a8); detailed route clean after 8 passes, stopped before its timing step
      - not counted
      - 842 added, 99 removed
      - not read
      - not read
      - not read
      - not read
-     - not read
+     - router 0 after 8 passes
      - not counted
      - R9: the base on a new machine, and the router's clock-rule violations
 

@@ -84,8 +84,45 @@ minutes) and the patch gave E7's figures: 842 cells to add and the patched
 netlist equal to the new one at all 20,170 endpoints; 99 cells removed, 239
 start instances moved or resized and 107 removed; 1,844 nets with changed or
 moved pins, 947 of them routed nets cleared. The detailed route started with
-the rule taken off the 197 routed clock nets and was stopped by the end of
-the working session before its first pass ended.
+the rule taken off the 197 routed clock nets. Its passes, against E7's on
+R8's identical database with the rule kept:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - E8 violations
+     - E8 minutes
+     - E7 violations
+     - E7 minutes
+   * - 0
+     - 10,355
+     - 6.8
+     - 11,676
+     - about 21
+   * - 1
+     - 1,646
+     - 5.9
+     - 2,237
+     - about 17
+   * - 2
+     - 1,095
+     - 1.5
+     - not reached
+     -
+   * - 3 to 7
+     - 127, 20, 2, 2, 0
+     - 
+     - not reached
+     -
+
+The route ended clean after pass 7, 17.7 minutes in all. The step reported
+that the router changed the wires of all 197 clock nets whose rule it had
+taken off, by the wire's length and entry count; whether that is a real
+reroute or only the router writing the same wires back in another encoding
+was not looked into, and the clock figures after the route have not been
+read. The end of the working session stopped the run at the next step
+(fill and the timing step).
 
 Not done in this record: ECO 1's detailed route to its end, its timing step,
 finishing, views and sign-off; ECO 2; the release runs.

@@ -8,7 +8,7 @@ The picture shows the final layout of run R7 (the base): logic (light blue), flo
 
 ## Status
 
-The base revision (first stepping) is **signed off at commit 490a43e**: run R7 gave `SIGNOFF PASS` on `signoff/trc.toml` (29 checks passed). R7 is `make -j2 signoff` in R6's checkout, a clean clone of 9443591 with an empty build folder, called again at ff30170, 04f12fc and 490a43e; the stage stamps redid only the stages whose inputs had changed, which for the base was the repair stage on the routed database and what follows it (`runs/r7_release.rst`). `signoff run signoff/trc.toml --release` on R7's build passed too (29 checks). Later commits change the ECO stage, records and documents only, none of the base's stage inputs. The project's own checks pass except the clock skew within a branch, which stays open in `signoff/pending`. Run R8 built the base again from a clean checkout of eabe735 on a new machine (`make -j2 verdict-base`, `runs/r9_eco.rst`): `SIGNOFF PASS` (28 checks passed; the lock is compared by `signoff lock`, which passed) with R7's figures, and the same own-check verdicts. The ECO revision (second stepping) is **not signed off**. ECO 1's plan now adds 842 cells in place of 1,866 (commit 39c7d62): each new grant is the base's grant with a select after it, and only the pointer registers take copies of their cones. On R8's database (run E7) its patch met setup (+4.3 ps) and hold (+10.0 ps) on placement estimates and the start's extraction, with 239 start instances moved or resized; its detailed route, of the 1,844 opened nets around the old wires, left 11,676 violations after pass 0 and 2,237 after pass 1 (the base's own route: 20,190 and 2,963) and was stopped with its working session. ECO 1's timing after the route, finishing and sign-off, ECO 2, and the release runs follow. Run R9 built the base a third time, from a clean checkout of 9d9b077 on another new machine: `SIGNOFF PASS` (28 checks passed) with R7's figures (`runs/r10_release.rst`). Its repair stage showed why E7's route could not have ended clean: a router started again on the routed block reads about 630 spacing violations between the clock tree's kept wires, which carry the tree builder's double-spacing rule, and the supply rails, and no pass clears them (both repair rounds ended their 64 passes at 630; the same database read with the rule taken off showed none). The ECO stage's detailed route now takes that rule off the kept clock nets while the router runs and gives it back afterwards; ECO 1's route with that change (E8, on R9's database, whose plan and patch gave E7's figures) was stopped by the end of the session in its first pass. Base figures below come from R7 and are equal in R8 unless another run is named.
+The base revision (first stepping) is **signed off at commit 490a43e**: run R7 gave `SIGNOFF PASS` on `signoff/trc.toml` (29 checks passed). R7 is `make -j2 signoff` in R6's checkout, a clean clone of 9443591 with an empty build folder, called again at ff30170, 04f12fc and 490a43e; the stage stamps redid only the stages whose inputs had changed, which for the base was the repair stage on the routed database and what follows it (`runs/r7_release.rst`). `signoff run signoff/trc.toml --release` on R7's build passed too (29 checks). Later commits change the ECO stage, records and documents only, none of the base's stage inputs. The project's own checks pass except the clock skew within a branch, which stays open in `signoff/pending`. Run R8 built the base again from a clean checkout of eabe735 on a new machine (`make -j2 verdict-base`, `runs/r9_eco.rst`): `SIGNOFF PASS` (28 checks passed; the lock is compared by `signoff lock`, which passed) with R7's figures, and the same own-check verdicts. The ECO revision (second stepping) is **not signed off**. ECO 1's plan now adds 842 cells in place of 1,866 (commit 39c7d62): each new grant is the base's grant with a select after it, and only the pointer registers take copies of their cones. On R8's database (run E7) its patch met setup (+4.3 ps) and hold (+10.0 ps) on placement estimates and the start's extraction, with 239 start instances moved or resized; its detailed route, of the 1,844 opened nets around the old wires, left 11,676 violations after pass 0 and 2,237 after pass 1 (the base's own route: 20,190 and 2,963) and was stopped with its working session. ECO 1's timing after the route, finishing and sign-off, ECO 2, and the release runs follow. Run R9 built the base a third time, from a clean checkout of 9d9b077 on another new machine: `SIGNOFF PASS` (28 checks passed) with R7's figures (`runs/r10_release.rst`). Its repair stage showed why E7's route could not have ended clean: a router started again on the routed block reads about 630 spacing violations between the clock tree's kept wires, which carry the tree builder's double-spacing rule, and the supply rails, and no pass clears them (both repair rounds ended their 64 passes at 630; the same database read with the rule taken off showed none). The ECO stage's detailed route now takes that rule off the kept clock nets while the router runs and gives it back afterwards; ECO 1's route with that change (E8, on R9's database, whose plan and patch gave E7's figures) ended clean after 8 passes in 18 minutes (10,355, 1,646 and 1,095 violations after passes 0 to 2; E7: 11,676 and 2,237 after passes 0 and 1 at about three times the time); the end of the session stopped the run before its timing step. The step counted all 197 clock nets' wires as changed by the router, which was not looked into. Base figures below come from R7 and are equal in R8 unless another run is named.
 
 | target | specification | base (first stepping) | ECO revision (second stepping) |
 | --- | --- | --- | --- |
