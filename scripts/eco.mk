@@ -47,6 +47,10 @@ ECO_BASE ?= $(RESULTS)
 ECO_SIGNOFF_ARGS ?=
 # The timing check repairs what misses and routes again. At 0 it only reports.
 ECO_TIMING_REPAIR ?= 1
+# The patch's repair estimates the nets that it opens at this multiple of the platform's wire resistance and
+# capacitance, since they are routed around the old wires (see flow/eco/wires.tcl). It is kept out of the flow's
+# settings, whose ECO section the base's repair stage reads too.
+ECO_WIRE_DERATE = 1.4
 
 # A stamp in the revision's own folder, written as the base's stamps are.
 define eco_stamp
@@ -100,14 +104,15 @@ $$($(1)_RESULTS)/5_5_eco_plan.txt: $$($(1)_STAMPS)/plan
 	test -s $$@
 
 $$($(1)_STAMPS)/patch: $$($(1)_RESULTS)/5_5_eco_plan.txt FORCE
-	$$(call eco_stamp,$$@,$$< $$($(1)_RESULTS)/5_5_eco_start.odb $(2)/6_final.spef flow/eco/patch.tcl flow/lib/eco_cells.tcl flow/lib/scan_walk.tcl \
+	$$(call eco_stamp,$$@,$$< $$($(1)_RESULTS)/5_5_eco_start.odb $(2)/6_final.spef flow/eco/patch.tcl flow/eco/wires.tcl flow/lib/eco_cells.tcl flow/lib/scan_walk.tcl \
 		flow/eco/budget.tcl flow/trc/parasitics.tcl flow/trc/route.tcl constraints/*.sdc,SOURCES LIBRARIES \
-		PARASITICS ROUTING ECO,$$(DONT_USE_HOLD) $$(ECO_MOVE_BUDGET))
+		PARASITICS ROUTING ECO,$$(DONT_USE_HOLD) $$(ECO_MOVE_BUDGET) $$(ECO_WIRE_DERATE))
 
 $(1)-patch: $$($(1)_RESULTS)/5_5_eco_placed.odb
 $$($(1)_RESULTS)/5_5_eco_repaired.odb: $$($(1)_STAMPS)/patch
 	$$($(1)_STEP) patch $$($(1)_ORFS) run RUN_SCRIPT=flow/eco/patch.tcl RUN_LOG_NAME_STEM=5_5_eco_patch \
-		TRC_ECO_NAME=$(1) TRC_ECO_START=$(2) DONT_USE_CELLS="$$(DONT_USE_HOLD)" TRC_ECO_MOVE_BUDGET=$$(ECO_MOVE_BUDGET)
+		TRC_ECO_NAME=$(1) TRC_ECO_START=$(2) DONT_USE_CELLS="$$(DONT_USE_HOLD)" TRC_ECO_MOVE_BUDGET=$$(ECO_MOVE_BUDGET) \
+		TRC_ECO_WIRE_DERATE=$$(ECO_WIRE_DERATE)
 	test -s $$@
 
 $$($(1)_STAMPS)/guides: $$($(1)_RESULTS)/5_5_eco_repaired.odb FORCE
@@ -130,10 +135,10 @@ $$($(1)_RESULTS)/5_5_eco_routed.odb: $$($(1)_STAMPS)/route
 	test -s $$@
 
 $$($(1)_STAMPS)/timing: $$($(1)_RESULTS)/5_5_eco_routed.odb FORCE
-	$$(call eco_stamp,$$@,$$< $$($(1)_RESULTS)/5_5_eco_routed.sdc flow/eco/extract.tcl flow/eco/timing.tcl flow/lib/eco_cells.tcl \
+	$$(call eco_stamp,$$@,$$< $$($(1)_RESULTS)/5_5_eco_routed.sdc flow/eco/extract.tcl flow/eco/timing.tcl flow/eco/wires.tcl flow/lib/eco_cells.tcl \
 		flow/eco/guides.tcl flow/eco/route.tcl flow/lib/detailed_route.tcl flow/eco/budget.tcl flow/trc/parasitics.tcl flow/trc/route.tcl \
 		constraints/*.sdc,SOURCES LIBRARIES PARASITICS ROUTING ECO,$$(DONT_USE_HOLD) $$(ECO_MOVE_BUDGET) \
-		$$(ECO_ROUTE_CORES) $$(ECO_ROUTE_ANEW) $$(ECO_TIMING_REPAIR))
+		$$(ECO_ROUTE_CORES) $$(ECO_ROUTE_ANEW) $$(ECO_TIMING_REPAIR) $$(ECO_WIRE_DERATE))
 
 # The routed database is timed on its own extracted parasitics. A repair writes 5_6_eco_repair.odb, which is
 # routed globally and in detail, extracted and timed once more. The result takes the name of the flow's routed
@@ -144,7 +149,7 @@ $$($(1)_RESULTS)/5_route.odb: $$($(1)_STAMPS)/timing
 		TRC_ECO_STAGE=5_5_eco_routed
 	$$($(1)_STEP) timing $$($(1)_ORFS) run RUN_SCRIPT=flow/eco/timing.tcl RUN_LOG_NAME_STEM=5_6_eco_timing \
 		TRC_ECO_STAGE=5_5_eco_routed DONT_USE_CELLS="$$(DONT_USE_HOLD)" TRC_ECO_MOVE_BUDGET=$$(ECO_MOVE_BUDGET) \
-		TRC_ECO_TIMING_REPAIR=$$(ECO_TIMING_REPAIR)
+		TRC_ECO_TIMING_REPAIR=$$(ECO_TIMING_REPAIR) TRC_ECO_WIRE_DERATE=$$(ECO_WIRE_DERATE)
 	@if [ -e $$($(1)_RESULTS)/5_6_eco_repair.odb ]; then \
 		$$($(1)_ORFS) run RUN_SCRIPT=flow/eco/guides.tcl RUN_LOG_NAME_STEM=5_6_eco_guides \
 			TRC_ECO_GUIDES_IN=5_6_eco_repair TRC_ECO_GUIDES_OUT=5_6_eco_repair_guided \
@@ -155,7 +160,8 @@ $$($(1)_RESULTS)/5_route.odb: $$($(1)_STAMPS)/timing
 		$$($(1)_ORFS) run RUN_SCRIPT=flow/eco/extract.tcl RUN_LOG_NAME_STEM=5_6_eco_extract_rerouted \
 			TRC_ECO_STAGE=5_6_eco_rerouted && \
 		$$($(1)_ORFS) run RUN_SCRIPT=flow/eco/timing.tcl RUN_LOG_NAME_STEM=5_6_eco_timing_rerouted \
-			TRC_ECO_STAGE=5_6_eco_rerouted DONT_USE_CELLS="$$(DONT_USE_HOLD)" TRC_ECO_TIMING_REPAIR=0 && \
+			TRC_ECO_STAGE=5_6_eco_rerouted DONT_USE_CELLS="$$(DONT_USE_HOLD)" TRC_ECO_TIMING_REPAIR=0 \
+			TRC_ECO_WIRE_DERATE=$$(ECO_WIRE_DERATE) && \
 		cp $$($(1)_RESULTS)/5_6_eco_rerouted.sdc $$($(1)_RESULTS)/5_route.sdc && \
 		cp $$($(1)_RESULTS)/5_6_eco_rerouted.odb $$@; \
 	else \

@@ -4,6 +4,7 @@
 # wires and are routed again globally, for the detailed route of the next step.
 source $::env(SCRIPTS_DIR)/load.tcl
 source flow/lib/eco_cells.tcl
+source flow/eco/wires.tcl
 source flow/lib/scan_walk.tcl
 load_design 5_5_eco_start.odb 5_5_eco_start.sdc
 set ::clock_tree_built 1
@@ -332,7 +333,9 @@ foreach flop $new_registers {
 # Nets of the start keep their extracted parasitics. New nets and those whose pins changed are estimated from the
 # placement, because a net without parasitics reads as no wire at all: a delay cell then passed for a wire buffer.
 # The delay cells are held back for hold repair alone all the same.
+# Their wires are estimated for the detour around the old wires (flow/eco/wires.tcl).
 set_dont_use $::env(DONT_USE_CELLS)
+trc_derate_signal_wires
 estimate_parasitics -placement
 read_spef -corner slow $start/6_final.spef
 read_spef -corner fast $start/6_final.spef

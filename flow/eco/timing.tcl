@@ -4,6 +4,7 @@
 # at 0 the step only reports.
 source $::env(SCRIPTS_DIR)/load.tcl
 source flow/lib/eco_cells.tcl
+source flow/eco/wires.tcl
 load_design $::env(TRC_ECO_STAGE).odb $::env(TRC_ECO_STAGE).sdc
 set ::clock_tree_built 1
 read_sdc $::env(TRC_FLOW_SDC)
@@ -15,6 +16,8 @@ set_propagated_clock [all_clocks]
 # keeps one of them has no uncertainty at all for the other.
 unset_clock_uncertainty $::eco1_clock_pins
 set_dont_use $::env(DONT_USE_CELLS)
+# The nets that the repair adds are estimated for the detour around the old wires.
+trc_derate_signal_wires
 set block [ord::get_db_block]
 set repaired $::env(RESULTS_DIR)/5_6_eco_repair
 file delete $repaired.odb $repaired.sdc
@@ -62,7 +65,11 @@ set before [trc_cell_places]
 remove_fillers
 set delay_cells [get_lib_cells */HB*]
 set_dont_use $delay_cells
-repair_design -slew_margin $::env(TRC_ECO_SLEW_MARGIN) -cap_margin $::env(TRC_ECO_SLEW_MARGIN) -verbose
+# Slew and capacitance are repaired only where they miss. With the start's instances held, repair_design stops
+# on a net of the patch whose loads it cannot buffer (RSZ-3006, eco1_net_51 on E8) even with no limit missed.
+if {[sta::max_slew_violation_count] || [sta::max_capacitance_violation_count]} {
+  repair_design -slew_margin $::env(TRC_ECO_SLEW_MARGIN) -cap_margin $::env(TRC_ECO_SLEW_MARGIN) -verbose
+}
 repair_timing -setup -setup_margin $::env(TRC_ECO_SETUP_MARGIN) -repair_tns 100
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin $::env(TRC_ECO_HOLD_MARGIN)
