@@ -61,8 +61,14 @@ while {[gets $start_places line] >= 0} {
 }
 close $start_places
 puts "ECO: [llength $held] instances of the start held out of the repair"
+# The repair runs inside an incremental global route, as the base's repair stage does: without it, the first
+# cell swap stopped the session in the global router's database callback (signal 11 in
+# grt::GlobalRouter::addDirtyNet, ECO 1 at 617ce42). The nets that it changes are routed globally again in the
+# guides step that follows.
 set before [trc_cell_places]
 remove_fillers
+source $::env(PRE_GLOBAL_ROUTE_TCL)
+global_route -start_incremental
 set delay_cells [get_lib_cells */HB*]
 set_dont_use $delay_cells
 # Slew and capacitance are repaired only where they miss. With the start's instances held, repair_design stops
@@ -89,5 +95,6 @@ if {![llength $touched]} {
 }
 set cleared [trc_clear_wires $touched]
 puts "ECO: [llength $touched] nets on new, resized or moved cells, $cleared routed nets cleared"
+global_route -end_incremental
 orfs_write_db $repaired.odb
 orfs_write_sdc $repaired.sdc
