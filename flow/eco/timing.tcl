@@ -76,11 +76,19 @@ set_dont_use $delay_cells
 if {[sta::max_slew_violation_count] || [sta::max_capacitance_violation_count]} {
   repair_design -slew_margin $::env(TRC_ECO_SLEW_MARGIN) -cap_margin $::env(TRC_ECO_SLEW_MARGIN) -verbose
 }
-repair_timing -setup -setup_margin $::env(TRC_ECO_SETUP_MARGIN) -repair_tns 100
+# Setup is repaired by sizing and threshold swaps of the patch's cells alone: every move that connects a pin
+# anew (buffering, buffer removal, cloning, pin swaps) also reaches the held instances' pins, which stopped the
+# session (ODB-0370 on a pin swap, ECO 1 at 617ce42).
+repair_timing -setup -setup_margin $::env(TRC_ECO_SETUP_MARGIN) -repair_tns 100 \
+  -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal
 unset_dont_use $delay_cells
-repair_timing -hold -hold_margin $::env(TRC_ECO_HOLD_MARGIN)
 foreach inst $held {
   $inst setDoNotTouch 0
+}
+# Hold is repaired only where it misses, by delay cells in front of the loads, which moves and resizes no held
+# instance; the budget below counts what it did.
+if {[sta::worst_slack_cmd min] < 0} {
+  repair_timing -hold -hold_margin $::env(TRC_ECO_HOLD_MARGIN)
 }
 
 trc_legalize_changed $before
