@@ -47,6 +47,11 @@ ECO_BASE ?= $(RESULTS)
 ECO_SIGNOFF_ARGS ?=
 # The timing check repairs what misses and routes again. At 0 it only reports.
 ECO_TIMING_REPAIR ?= 1
+# Rounds of repair and route after the patch's route. ECO 1's second repair of E9 (sizing the patch's cells)
+# met setup at +2.8 ps, and its route of the 69 changed nets took 13.4 ps off, to -10.6 ps: so the timing step
+# repairs to a setup margin of 15 ps, not the flow's 3, and may repair once more after its own route.
+ECO_TIMING_ROUNDS = 2
+ECO_TIMING_SETUP_MARGIN = 15
 # The patch's repair estimates the nets that it opens at this multiple of the platform's wire resistance and
 # capacitance, since they are routed around the old wires (see flow/eco/wires.tcl). It is kept out of the flow's
 # settings, whose ECO section the base's repair stage reads too.
@@ -138,36 +143,37 @@ $$($(1)_STAMPS)/timing: $$($(1)_RESULTS)/5_5_eco_routed.odb FORCE
 	$$(call eco_stamp,$$@,$$< $$($(1)_RESULTS)/5_5_eco_routed.sdc flow/eco/extract.tcl flow/eco/timing.tcl flow/eco/wires.tcl flow/lib/eco_cells.tcl \
 		flow/eco/guides.tcl flow/eco/route.tcl flow/lib/detailed_route.tcl flow/eco/budget.tcl flow/trc/parasitics.tcl flow/trc/route.tcl \
 		constraints/*.sdc,SOURCES LIBRARIES PARASITICS ROUTING ECO,$$(DONT_USE_HOLD) $$(ECO_MOVE_BUDGET) \
-		$$(ECO_ROUTE_CORES) $$(ECO_ROUTE_ANEW) $$(ECO_TIMING_REPAIR) $$(ECO_WIRE_DERATE))
+		$$(ECO_ROUTE_CORES) $$(ECO_ROUTE_ANEW) $$(ECO_TIMING_REPAIR) $$(ECO_WIRE_DERATE) $$(ECO_TIMING_ROUNDS) \
+		$$(ECO_TIMING_SETUP_MARGIN))
 
-# The routed database is timed on its own extracted parasitics. A repair writes 5_6_eco_repair.odb, which is
-# routed globally and in detail, extracted and timed once more. The result takes the name of the flow's routed
-# database, which the finishing steps read.
+# The routed database is timed on its own extracted parasitics. Each round's repair writes 5_6_eco_repair.odb,
+# which is routed globally and in detail into 5_6_eco_rerouted_N.odb, the next round's start. After at most
+# ECO_TIMING_ROUNDS repairs, or once the timing is met, the last database is timed without a repair, and it takes
+# the name of the flow's routed database, which the finishing steps read.
 $(1)-timing: $$($(1)_RESULTS)/5_route.odb
 $$($(1)_RESULTS)/5_route.odb: $$($(1)_STAMPS)/timing
-	$$($(1)_STEP) extract $$($(1)_ORFS) run RUN_SCRIPT=flow/eco/extract.tcl RUN_LOG_NAME_STEM=5_6_eco_extract \
-		TRC_ECO_STAGE=5_5_eco_routed
-	$$($(1)_STEP) timing $$($(1)_ORFS) run RUN_SCRIPT=flow/eco/timing.tcl RUN_LOG_NAME_STEM=5_6_eco_timing \
-		TRC_ECO_STAGE=5_5_eco_routed DONT_USE_CELLS="$$(DONT_USE_HOLD)" TRC_ECO_MOVE_BUDGET=$$(ECO_MOVE_BUDGET) \
-		TRC_ECO_TIMING_REPAIR=$$(ECO_TIMING_REPAIR) TRC_ECO_WIRE_DERATE=$$(ECO_WIRE_DERATE)
-	@if [ -e $$($(1)_RESULTS)/5_6_eco_repair.odb ]; then \
-		$$($(1)_ORFS) run RUN_SCRIPT=flow/eco/guides.tcl RUN_LOG_NAME_STEM=5_6_eco_guides \
-			TRC_ECO_GUIDES_IN=5_6_eco_repair TRC_ECO_GUIDES_OUT=5_6_eco_repair_guided \
-			TRC_ECO_ROUTE_ANEW=$$(ECO_ROUTE_ANEW) && \
-		$$($(1)_TIMED) reroute $$(ROUTE_WAIT) $$($(1)_ORFS) run RUN_SCRIPT=flow/eco/route.tcl \
-			RUN_LOG_NAME_STEM=5_6_eco_route TRC_ECO_ROUTE_IN=5_6_eco_repair_guided TRC_ECO_ROUTE_OUT=5_6_eco_rerouted \
-			TRC_ECO_ROUTE_THREADS=$$(ECO_ROUTE_CORES) TRC_ECO_ROUTE_ANEW=$$(ECO_ROUTE_ANEW) && \
-		$$($(1)_ORFS) run RUN_SCRIPT=flow/eco/extract.tcl RUN_LOG_NAME_STEM=5_6_eco_extract_rerouted \
-			TRC_ECO_STAGE=5_6_eco_rerouted && \
-		$$($(1)_ORFS) run RUN_SCRIPT=flow/eco/timing.tcl RUN_LOG_NAME_STEM=5_6_eco_timing_rerouted \
-			TRC_ECO_STAGE=5_6_eco_rerouted DONT_USE_CELLS="$$(DONT_USE_HOLD)" TRC_ECO_TIMING_REPAIR=0 \
-			TRC_ECO_WIRE_DERATE=$$(ECO_WIRE_DERATE) && \
-		cp $$($(1)_RESULTS)/5_6_eco_rerouted.sdc $$($(1)_RESULTS)/5_route.sdc && \
-		cp $$($(1)_RESULTS)/5_6_eco_rerouted.odb $$@; \
-	else \
-		cp $$($(1)_RESULTS)/5_5_eco_routed.sdc $$($(1)_RESULTS)/5_route.sdc && \
-		cp $$($(1)_RESULTS)/5_5_eco_routed.odb $$@; \
-	fi
+	@stage=5_5_eco_routed; round=0; \
+	while :; do \
+	  round=$$$$((round + 1)); \
+	  repair=$$$$(if [ $$$$round -le $$(ECO_TIMING_ROUNDS) ]; then echo $$(ECO_TIMING_REPAIR); else echo 0; fi); \
+	  $$($(1)_TIMED) extract_$$$$round $$($(1)_ORFS) run RUN_SCRIPT=flow/eco/extract.tcl \
+		RUN_LOG_NAME_STEM=5_6_eco_extract_$$$$round TRC_ECO_STAGE=$$$$stage || exit 1; \
+	  $$($(1)_TIMED) timing_$$$$round $$($(1)_ORFS) run RUN_SCRIPT=flow/eco/timing.tcl \
+		RUN_LOG_NAME_STEM=5_6_eco_timing_$$$$round TRC_ECO_STAGE=$$$$stage DONT_USE_CELLS="$$(DONT_USE_HOLD)" \
+		TRC_ECO_MOVE_BUDGET=$$(ECO_MOVE_BUDGET) TRC_ECO_TIMING_REPAIR=$$$$repair \
+		TRC_ECO_TIMING_SETUP_MARGIN=$$(ECO_TIMING_SETUP_MARGIN) TRC_ECO_WIRE_DERATE=$$(ECO_WIRE_DERATE) || exit 1; \
+	  [ -e $$($(1)_RESULTS)/5_6_eco_repair.odb ] || break; \
+	  $$($(1)_ORFS) run RUN_SCRIPT=flow/eco/guides.tcl RUN_LOG_NAME_STEM=5_6_eco_guides_$$$$round \
+		TRC_ECO_GUIDES_IN=5_6_eco_repair TRC_ECO_GUIDES_OUT=5_6_eco_repair_guided \
+		TRC_ECO_ROUTE_ANEW=$$(ECO_ROUTE_ANEW) || exit 1; \
+	  $$($(1)_TIMED) reroute_$$$$round $$(ROUTE_WAIT) $$($(1)_ORFS) run RUN_SCRIPT=flow/eco/route.tcl \
+		RUN_LOG_NAME_STEM=5_6_eco_route_$$$$round TRC_ECO_ROUTE_IN=5_6_eco_repair_guided \
+		TRC_ECO_ROUTE_OUT=5_6_eco_rerouted_$$$$round TRC_ECO_ROUTE_THREADS=$$(ECO_ROUTE_CORES) \
+		TRC_ECO_ROUTE_ANEW=$$(ECO_ROUTE_ANEW) || exit 1; \
+	  stage=5_6_eco_rerouted_$$$$round; \
+	done; \
+	echo "ECO: $$$$stage is the routed database of $(1)"; \
+	cp $$($(1)_RESULTS)/$$$$stage.sdc $$($(1)_RESULTS)/5_route.sdc && cp $$($(1)_RESULTS)/$$$$stage.odb $$@
 
 $$($(1)_STAMPS)/final: $$($(1)_RESULTS)/5_route.odb FORCE
 	$$(call eco_stamp,$$@,$$< $$($(1)_RESULTS)/5_route.sdc flow/lib/layer_rc.tcl,SOURCES LIBRARIES PARASITICS FINISHING,$$(DONT_USE_HOLD))

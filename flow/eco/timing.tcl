@@ -79,7 +79,7 @@ if {[sta::max_slew_violation_count] || [sta::max_capacitance_violation_count]} {
 # Setup is repaired by sizing and threshold swaps of the patch's cells alone: every move that connects a pin
 # anew (buffering, buffer removal, cloning, pin swaps) also reaches the held instances' pins, which stopped the
 # session (ODB-0370 on a pin swap, ECO 1 at 617ce42).
-repair_timing -setup -setup_margin $::env(TRC_ECO_SETUP_MARGIN) -repair_tns 100 \
+repair_timing -setup -setup_margin $::env(TRC_ECO_TIMING_SETUP_MARGIN) -repair_tns 100 \
   -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal
 unset_dont_use $delay_cells
 foreach inst $held {
