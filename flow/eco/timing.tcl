@@ -51,16 +51,24 @@ if {!$misses || !$::env(TRC_ECO_TIMING_REPAIR)} {
 # The instances of the start stay as they are, so that the repair resizes only the patch's cells and buffers nets:
 # on ECO 1's route anew (E5) it met its margins only by changing 317 instances of the start besides the patch's 238,
 # over the move budget. They are free again before the database is written.
+# An instance that the patch already moved or resized counts once against the budget however often it changes,
+# so those stay free for sizing; the unchanged ones are held.
 set start_places [open $::env(RESULTS_DIR)/5_5_eco_start.places]
 set held {}
+set changed 0
 while {[gets $start_places line] >= 0} {
-  set inst [$block findInst [lindex [split $line \t] 0]]
+  lassign [split $line \t] name master location orient
+  set inst [$block findInst $name]
   if {$inst eq "NULL" || [$inst isDoNotTouch]} continue
+  if {$master ne [[$inst getMaster] getName] || $location ne [$inst getLocation] || $orient ne [$inst getOrient]} {
+    incr changed
+    continue
+  }
   $inst setDoNotTouch 1
   lappend held $inst
 }
 close $start_places
-puts "ECO: [llength $held] instances of the start held out of the repair"
+puts "ECO: [llength $held] unchanged instances of the start held out of the repair, $changed changed ones free"
 # The repair runs inside an incremental global route, as the base's repair stage does: without it, the first
 # cell swap stopped the session in the global router's database callback (signal 11 in
 # grt::GlobalRouter::addDirtyNet, ECO 1 at 617ce42). The nets that it changes are routed globally again in the
@@ -79,8 +87,57 @@ if {[sta::max_slew_violation_count] || [sta::max_capacitance_violation_count]} {
 # Setup is repaired by sizing and threshold swaps of the patch's cells alone: every move that connects a pin
 # anew (buffering, buffer removal, cloning, pin swaps) also reaches the held instances' pins, which stopped the
 # session (ODB-0370 on a pin swap, ECO 1 at 617ce42).
-repair_timing -setup -setup_margin $::env(TRC_ECO_TIMING_SETUP_MARGIN) -repair_tns 100 \
-  -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal
+proc trc_size_for_setup {} {
+  repair_timing -setup -setup_margin $::env(TRC_ECO_TIMING_SETUP_MARGIN) -repair_tns 100 \
+    -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal
+}
+trc_size_for_setup
+
+# SIZING OF HELD INSTANCES
+# Where setup still misses, the largest stage delays of held combinational instances on the failing paths are
+# freed for sizing, as many as the move budget leaves. In E9 the limit after the patch's own cells were sized
+# was a start inverter with new loads (115.7 ps for 8.4 fF).
+proc trc_pin_arrival {pin} {
+  set arrivals {}
+  foreach key {arrival_max_rise arrival_max_fall} {
+    set value [get_property $pin $key]
+    if {[string is double -strict $value]} { lappend arrivals $value }
+  }
+  if {![llength $arrivals]} { return 0.0 }
+  return [tcl::mathfunc::max {*}$arrivals]
+}
+set left [expr {$::env(TRC_ECO_MOVE_BUDGET) - $changed}]
+if {[sta::worst_slack_cmd max] < 0 && $left > 0} {
+  set stages {}
+  foreach path_end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 200 -endpoint_path_count 1] {
+    set previous ""
+    set previous_inst ""
+    foreach pin [[$path_end path] pins] {
+      set name [get_full_name $pin]
+      set slash [string last / $name]
+      set inst [expr {$slash < 0 ? "" : [string range $name 0 [expr {$slash - 1}]]}]
+      if {$inst ne "" && $inst eq $previous_inst && [get_property $pin direction] eq "output"} {
+        set dbinst [$block findInst $inst]
+        if {$dbinst ne "NULL" && [$dbinst isDoNotTouch] && ![[$dbinst getMaster] isSequential]} {
+          lappend stages [list [expr {[trc_pin_arrival $pin] - [trc_pin_arrival $previous]}] $dbinst]
+        }
+      }
+      set previous $pin
+      set previous_inst $inst
+    }
+  }
+  set freed {}
+  foreach stage [lsort -real -decreasing -index 0 $stages] {
+    lassign $stage delay dbinst
+    if {[llength $freed] >= $left} break
+    if {[lsearch -exact $freed $dbinst] >= 0} continue
+    $dbinst setDoNotTouch 0
+    lappend freed $dbinst
+    puts "ECO: [$dbinst getName] ([[$dbinst getMaster] getName], [format %.1f $delay] ps) freed for sizing"
+  }
+  puts "ECO: [llength $freed] held instances freed for sizing, of $left that the budget leaves"
+  if {[llength $freed]} { trc_size_for_setup }
+}
 unset_dont_use $delay_cells
 foreach inst $held {
   $inst setDoNotTouch 0
