@@ -52,6 +52,12 @@ ECO_TIMING_REPAIR ?= 1
 # repairs to a setup margin of 15 ps, not the flow's 3, and may repair once more after its own route.
 ECO_TIMING_ROUNDS = 2
 ECO_TIMING_SETUP_MARGIN = 15
+# Threshold swaps after the last route (flow/eco/swap.tcl): setup slack in ps up to which a path's cells are
+# swapped to SLVT; hold slack in ps under which a cell is not; setup slack in ps above which a start instance that
+# the patch only swapped gets its start flavour back.
+ECO_SWAP_MARGIN = 10
+ECO_SWAP_HOLD_GUARD = 15
+ECO_REVERT_SLACK = 60
 # The patch's repair estimates the nets that it opens at this multiple of the platform's wire resistance and
 # capacitance, since they are routed around the old wires (see flow/eco/wires.tcl). It is kept out of the flow's
 # settings, whose ECO section the base's repair stage reads too.
@@ -148,10 +154,10 @@ $$($(1)_STAMPS)/timing: $$($(1)_RESULTS)/5_5_eco_routed.odb FORCE
 
 # The routed database is timed on its own extracted parasitics. Each round's repair writes 5_6_eco_repair.odb,
 # which is routed globally and in detail into 5_6_eco_rerouted_N.odb, the next round's start. After at most
-# ECO_TIMING_ROUNDS repairs, or once the timing is met, the last database is timed without a repair, and it takes
-# the name of the flow's routed database, which the finishing steps read.
+# ECO_TIMING_ROUNDS repairs, or once the timing is met, the last database is timed without a repair and becomes
+# 5_6_eco_timed.odb.
 $(1)-timing: $$($(1)_RESULTS)/5_route.odb
-$$($(1)_RESULTS)/5_route.odb: $$($(1)_STAMPS)/timing
+$$($(1)_RESULTS)/5_6_eco_timed.odb: $$($(1)_STAMPS)/timing
 	@stage=5_5_eco_routed; round=0; \
 	while :; do \
 	  round=$$$$((round + 1)); \
@@ -172,8 +178,28 @@ $$($(1)_RESULTS)/5_route.odb: $$($(1)_STAMPS)/timing
 		TRC_ECO_ROUTE_ANEW=$$(ECO_ROUTE_ANEW) || exit 1; \
 	  stage=5_6_eco_rerouted_$$$$round; \
 	done; \
-	echo "ECO: $$$$stage is the routed database of $(1)"; \
-	cp $$($(1)_RESULTS)/$$$$stage.sdc $$($(1)_RESULTS)/5_route.sdc && cp $$($(1)_RESULTS)/$$$$stage.odb $$@
+	echo "ECO: $$$$stage is the timed database of $(1)"; \
+	cp $$($(1)_RESULTS)/$$$$stage.sdc $$($(1)_RESULTS)/5_6_eco_timed.sdc && cp $$($(1)_RESULTS)/$$$$stage.odb $$@
+
+# Threshold swaps on the timed database, which keep every wire (flow/eco/swap.tcl). The result takes the name of
+# the flow's routed database, which the finishing steps read, and is extracted and timed once more in a session
+# of its own.
+$$($(1)_STAMPS)/swap: $$($(1)_RESULTS)/5_6_eco_timed.odb FORCE
+	$$(call eco_stamp,$$@,$$< $$($(1)_RESULTS)/5_6_eco_timed.sdc flow/eco/extract.tcl flow/eco/swap.tcl flow/eco/budget.tcl \
+		flow/eco/timing.tcl flow/eco/wires.tcl flow/trc/parasitics.tcl constraints/*.sdc,SOURCES LIBRARIES PARASITICS,$$(ECO_MOVE_BUDGET) \
+		$$(ECO_SWAP_MARGIN) $$(ECO_SWAP_HOLD_GUARD) $$(ECO_REVERT_SLACK))
+
+$$($(1)_RESULTS)/5_route.odb: $$($(1)_STAMPS)/swap
+	$$($(1)_STEP) extract_timed $$($(1)_ORFS) run RUN_SCRIPT=flow/eco/extract.tcl RUN_LOG_NAME_STEM=5_6_eco_extract_timed \
+		TRC_ECO_STAGE=5_6_eco_timed
+	$$($(1)_STEP) swap $$($(1)_ORFS) run RUN_SCRIPT=flow/eco/swap.tcl RUN_LOG_NAME_STEM=5_6_eco_swap \
+		TRC_ECO_STAGE=5_6_eco_timed TRC_ECO_SWAP_OUT=5_route TRC_ECO_MOVE_BUDGET=$$(ECO_MOVE_BUDGET) \
+		TRC_ECO_SWAP_MARGIN=$$(ECO_SWAP_MARGIN) TRC_ECO_SWAP_HOLD_GUARD=$$(ECO_SWAP_HOLD_GUARD) \
+		TRC_ECO_REVERT_SLACK=$$(ECO_REVERT_SLACK)
+	test -s $$@
+	$$($(1)_ORFS) run RUN_SCRIPT=flow/eco/extract.tcl RUN_LOG_NAME_STEM=5_6_eco_extract_swapped TRC_ECO_STAGE=5_route
+	$$($(1)_ORFS) run RUN_SCRIPT=flow/eco/timing.tcl RUN_LOG_NAME_STEM=5_6_eco_timing_swapped TRC_ECO_STAGE=5_route \
+		DONT_USE_CELLS="$$(DONT_USE_HOLD)" TRC_ECO_TIMING_REPAIR=0 TRC_ECO_WIRE_DERATE=$$(ECO_WIRE_DERATE)
 
 $$($(1)_STAMPS)/final: $$($(1)_RESULTS)/5_route.odb FORCE
 	$$(call eco_stamp,$$@,$$< $$($(1)_RESULTS)/5_route.sdc flow/lib/layer_rc.tcl,SOURCES LIBRARIES PARASITICS FINISHING,$$(DONT_USE_HOLD))
