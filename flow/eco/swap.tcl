@@ -151,7 +151,46 @@ puts "ECO: $pass passes, [dict size $passed_over] endpoints within $margin ps wi
   budget left"
 puts "ECO: $swapped cells swapped to SLVT in all"
 trc_read_parasitics
+
+# SLEW
+# A net whose loads see more than the slew limit gets a faster driver, under the same rules. ECO 1's second sizing
+# round (E9) left seven loads of one net at up to 321.1 ps against 320.
+proc trc_slew_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin]} {
+      lappend pins [string map {\\ {}} $pin]
+    }
+  }
+  return $pins
+}
+set drivers 0
+foreach pin [trc_slew_violators] {
+  set iterm [$block findITerm $pin]
+  if {$iterm eq "NULL"} {
+    utl::error FLW 952 "ECO: slew violation on $pin, which the database does not know"
+  }
+  foreach driver [[$iterm getNet] getITerms] {
+    if {![$driver isOutputSignal]} continue
+    set inst [$driver getInst]
+    set faster [trc_swappable $inst]
+    if {$faster eq ""} continue
+    if {[dict exists $unchanged [$inst getName]]} {
+      if {$left <= 0} continue
+      dict unset unchanged [$inst getName]
+      incr left -1
+    }
+    $inst swapMaster $faster
+    incr drivers
+    puts "ECO: [$inst getName], driver of $pin, swapped to [$faster getName] for slew"
+  }
+}
+if {$drivers} { trc_read_parasitics }
 report_slack "after threshold swaps"
+report_check_types -max_slew -max_capacitance -violators
 report_checks -path_delay max -fields {slew cap fanout} -digits 1
 report_checks -path_delay min -fields {slew cap fanout} -digits 1
 source flow/eco/budget.tcl
