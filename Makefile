@@ -42,8 +42,8 @@ all: place
 config_section = awk '/^\# [A-Z ]+$$/{keep = index("$(1)", $$2)} keep && !/^\#/' $(CONFIG)
 define stamp
 	@mkdir -p $(STAMPS)
-	@{ md5sum $(2); $(call config_section,$(3)); echo "$(DONT_USE) $(NUM_CORES) $(4)"; } > $(1).new
-	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "Inputs changed: $(notdir $(1))"; fi
+	@new=$(1).new.$$$$; { md5sum $(2); $(call config_section,$(3)); echo "$(DONT_USE) $(NUM_CORES) $(4)"; } > $$new; \
+		if cmp -s $$new $(1); then rm $$new; else mv $$new $(1); echo "Inputs changed: $(notdir $(1))"; fi
 endef
 
 $(STAMPS)/synth: FORCE

@@ -63,11 +63,13 @@ ECO_REVERT_SLACK = 60
 # settings, whose ECO section the base's repair stage reads too.
 ECO_WIRE_DERATE = 1.4
 
-# A stamp in the revision's own folder, written as the base's stamps are.
+# A stamp in the revision's own folder, written as the base's stamps are. Each make writes its own new copy (with
+# its process number), since the revisions' verdicts run side by side and both weigh ECO 1's stamps: in R10 two
+# makes wrote one shared copy at once, and the torn copy read as changed inputs.
 define eco_stamp
 	@mkdir -p $(dir $(1))
-	@{ md5sum $(2); $(call config_section,$(3)); echo "$(DONT_USE) $(ECO_CORES) $(4)"; } > $(1).new
-	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "Inputs changed: $(1)"; fi
+	@new=$(1).new.$$$$; { md5sum $(2); $(call config_section,$(3)); echo "$(DONT_USE) $(ECO_CORES) $(4)"; } > $$new; \
+		if cmp -s $$new $(1); then rm $$new; else mv $$new $(1); echo "Inputs changed: $(1)"; fi
 endef
 
 # A step's elapsed time and peak memory, from GNU time, in the revision's flow folder.
