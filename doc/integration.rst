@@ -283,16 +283,19 @@ Notes for the chip's timing:
 Status
 ======
 
-The base layout of run R7 (commit 490a43e) is signed off: the sign-off
-command passes every check on it. The clock skew within one branch (the
-ungated registers with the SRAM clock pins) is 12.5 ps over the plan's 30 ps
-target at SS, which the chip does not see at the ports: the port registers
-lie within 17.4 ps of their mean arrival against 50 ps. Insertion delay is
-254.3 ps at TT against 300 ps. The static drop is 2.89% of the supply with
-the M9 pins as the only sources (an estimate, since the SRAMs' power comes
-from their typical views), and the chip's grid adds its own drop above those
-pins.
+Both revisions are signed off at release 1.0: the sign-off command passes
+every check on the base's layout (run R7, again in R10) and on the ECO
+revision's (run E10). The clock skew within one branch (the ungated
+registers with the SRAM clock pins) is 12.5 ps over the plan's 30 ps target
+at SS in the base and 13.1 ps in the ECO revision, which the chip
+does not see at the ports: the port registers lie within 17.4 ps (base) and
+21.1 ps (ECO revision) of their mean arrival against 50 ps. Insertion delay
+at TT is 254.3 ps in the base and 262.2 ps in the ECO revision, against
+300 ps; the chip's tree must allow for the revision that it carries. The
+static drop is 2.89% of the supply in both, with the M9 pins as the only
+sources (an estimate, since the SRAMs' power comes from their typical
+views), and the chip's grid adds its own drop above those pins.
 
-The ECO revision has its RTL, specification, model and bench patches and
-passes its function checks on them, but has no layout or views yet, so the
-chip cannot take it in.
+The ECO revision's setup slack inside the block is +10.1 ps and its hold
+slack +4.3 ps at sign-off (the base: +6.2 and +8.9 ps), so the ECO
+revision leaves less hold margin to a chip that times it flat.

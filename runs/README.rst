@@ -275,6 +275,42 @@ their typical-only views and is an estimate.
      - router 0 after 8 passes
      - not counted
      - R9: the base on a new machine, and the router's clock-rule violations
+   * - E9
+     - 12
+     - ECO 1 on R9's database (617ce42 to 543d953): opened nets estimated for their detour, two sizing rounds, threshold swaps; sign-off
+     - 53,277
+     - 994 added, 107 removed, 397 start instances changed
+     - +10.2 (sign-off)
+     - 0
+     - +4.3 (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 8,343
+     - E8's timing step, E9 and E10
+   * - E10
+     - 12
+     - ECO 2 on E9's database (543d953), the ECO revision; sign-off
+     - 53,373
+     - 55 added, 22 removed, 1 start instance changed
+     - +10.1 (sign-off)
+     - 0
+     - +4.3 (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 8,347
+     - E8's timing step, E9 and E10
+   * - R10
+     - 12
+     - ``make -j3 signoff`` at 7c85a01 in R9's checkout: the base, ECO 1 and the ECO revision judged, and ``signoff run --release`` on each
+     - 52,947 / 53,277 / 53,373
+     - as in R9, E9 and E10
+     - +6.2 / +10.2 / +10.1 (sign-off)
+     - 0
+     - +8.9 / +4.3 / +4.3 (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 8,246 / 8,343 / 8,347
+     - R10: the release run
 
 P2 and P3 were placed by the flow as it stood just before commit 7cef093.
 P4 is the same flow as committed there, rebuilt from a clean checkout by the
