@@ -49,8 +49,11 @@ ECO_SIGNOFF_ARGS ?=
 ECO_TIMING_REPAIR ?= 1
 # Rounds of repair and route after the patch's route. ECO 1's second repair of E9 (sizing the patch's cells)
 # met setup at +2.8 ps, and its route of the 69 changed nets took 13.4 ps off, to -10.6 ps: so the timing step
-# repairs to a setup margin of 15 ps, not the flow's 3, and may repair once more after its own route.
-ECO_TIMING_ROUNDS = 2
+# repairs to a setup margin of 15 ps, not the flow's 3. With the clock wires held (E11), the first round's route
+# of 232 nets stopped at 3,816 violations between signal nets, unchanged from its fifth pass to its 64th, while the
+# threshold swaps alone, which need no route, took the patch's route from -58.9 ps to +2.5 ps: so the timing
+# step only reports, and the swaps close the timing.
+ECO_TIMING_ROUNDS = 0
 ECO_TIMING_SETUP_MARGIN = 15
 # Threshold swaps after the last route (flow/eco/swap.tcl): setup slack in ps up to which a path's cells are
 # swapped to SLVT; hold slack in ps under which a cell is not; setup slack in ps above which a start instance that
@@ -90,6 +93,7 @@ $(1)_TIMED = mkdir -p $$($(1)_TIMES); step() { name=$$$$1; shift; \
 	echo "$$$$name: $$$$(cat $$($(1)_TIMES)/$$$$name.new)" > $$($(1)_TIMES)/$$$$name; rm $$($(1)_TIMES)/$$$$name.new; }; step
 
 .PHONY: $(1) signoff-all-$(1) $(1)-checks-append $(1)-synth $(1)-plan $(1)-patch $(1)-route $(1)-timing $(1)-final $(1)-views $(1)-supply test-$(1)-supply \
+	$(1)-clock-wires test-$(1)-clock-wires \
 	$(1)-checks $(1)-loop-slack test-$(1)-reset-xcheck signoff-$(1)
 
 # Synthesis of the patched sources with the base's settings, so that registers keep their names.
@@ -117,7 +121,7 @@ $$($(1)_RESULTS)/5_5_eco_plan.txt: $$($(1)_STAMPS)/plan
 	test -s $$@
 
 $$($(1)_STAMPS)/patch: $$($(1)_RESULTS)/5_5_eco_plan.txt FORCE
-	$$(call eco_stamp,$$@,$$< $$($(1)_RESULTS)/5_5_eco_start.odb $(2)/6_final.spef flow/eco/patch.tcl flow/eco/wires.tcl flow/lib/eco_cells.tcl flow/lib/scan_walk.tcl \
+	$$(call eco_stamp,$$@,$$< $$($(1)_RESULTS)/5_5_eco_start.odb $(2)/6_final.spef flow/eco/patch.tcl flow/eco/wires.tcl flow/lib/eco_cells.tcl flow/lib/eco_clock.tcl flow/lib/scan_walk.tcl \
 		flow/eco/budget.tcl flow/trc/parasitics.tcl flow/trc/route.tcl constraints/*.sdc,SOURCES LIBRARIES \
 		PARASITICS ROUTING ECO,$$(DONT_USE_HOLD) $$(ECO_MOVE_BUDGET) $$(ECO_WIRE_DERATE))
 
@@ -129,27 +133,31 @@ $$($(1)_RESULTS)/5_5_eco_repaired.odb: $$($(1)_STAMPS)/patch
 	test -s $$@
 
 $$($(1)_STAMPS)/guides: $$($(1)_RESULTS)/5_5_eco_repaired.odb FORCE
-	$$(call eco_stamp,$$@,$$< $$($(1)_RESULTS)/5_5_eco_repaired.sdc flow/eco/guides.tcl flow/trc/route.tcl,SOURCES \
+	$$(call eco_stamp,$$@,$$< $$($(1)_RESULTS)/5_5_eco_repaired.sdc $$($(1)_RESULTS)/5_5_eco_clock_leaves.txt flow/eco/guides.tcl flow/trc/route.tcl,SOURCES \
 		LIBRARIES ROUTING,$$(ECO_ROUTE_ANEW))
 
 $$($(1)_RESULTS)/5_5_eco_placed.odb: $$($(1)_STAMPS)/guides
 	$$($(1)_STEP) guides $$($(1)_ORFS) run RUN_SCRIPT=flow/eco/guides.tcl RUN_LOG_NAME_STEM=5_5_eco_guides \
-		TRC_ECO_GUIDES_IN=5_5_eco_repaired TRC_ECO_GUIDES_OUT=5_5_eco_placed TRC_ECO_ROUTE_ANEW=$$(ECO_ROUTE_ANEW)
+		TRC_ECO_GUIDES_IN=5_5_eco_repaired TRC_ECO_GUIDES_OUT=5_5_eco_placed TRC_ECO_ROUTE_ANEW=$$(ECO_ROUTE_ANEW) \
+		TRC_ECO_CLOCK_LEAVES=$$($(1)_RESULTS)/5_5_eco_clock_leaves.txt
 	test -s $$@
 
 $$($(1)_STAMPS)/route: $$($(1)_RESULTS)/5_5_eco_placed.odb FORCE
-	$$(call eco_stamp,$$@,$$< $$($(1)_RESULTS)/5_5_eco_placed.sdc flow/eco/route.tcl flow/lib/detailed_route.tcl,SOURCES LIBRARIES ROUTING,$$(ECO_ROUTE_CORES) $$(ECO_ROUTE_ANEW))
+	$$(call eco_stamp,$$@,$$< $$($(1)_RESULTS)/5_5_eco_placed.sdc $$($(1)_RESULTS)/5_5_eco_clock_leaves.txt flow/eco/route.tcl \
+		flow/lib/detailed_route.tcl flow/lib/eco_clock.tcl,SOURCES LIBRARIES ROUTING,$$(ECO_ROUTE_CORES) $$(ECO_ROUTE_ANEW))
 
 $(1)-route: $$($(1)_RESULTS)/5_5_eco_routed.odb
 $$($(1)_RESULTS)/5_5_eco_routed.odb: $$($(1)_STAMPS)/route
 	$$($(1)_STEP) route $$(ROUTE_WAIT) $$($(1)_ORFS) run RUN_SCRIPT=flow/eco/route.tcl \
 		RUN_LOG_NAME_STEM=5_5_eco_route TRC_ECO_ROUTE_IN=5_5_eco_placed TRC_ECO_ROUTE_OUT=5_5_eco_routed \
-		TRC_ECO_ROUTE_THREADS=$$(ECO_ROUTE_CORES) TRC_ECO_ROUTE_ANEW=$$(ECO_ROUTE_ANEW)
+		TRC_ECO_ROUTE_THREADS=$$(ECO_ROUTE_CORES) TRC_ECO_ROUTE_ANEW=$$(ECO_ROUTE_ANEW) \
+		TRC_ECO_CLOCK_LEAVES=$$($(1)_RESULTS)/5_5_eco_clock_leaves.txt
 	test -s $$@
 
 $$($(1)_STAMPS)/timing: $$($(1)_RESULTS)/5_5_eco_routed.odb FORCE
-	$$(call eco_stamp,$$@,$$< $$($(1)_RESULTS)/5_5_eco_routed.sdc flow/eco/extract.tcl flow/eco/timing.tcl flow/eco/wires.tcl flow/lib/eco_cells.tcl \
-		flow/eco/guides.tcl flow/eco/route.tcl flow/lib/detailed_route.tcl flow/eco/budget.tcl flow/trc/parasitics.tcl flow/trc/route.tcl \
+	$$(call eco_stamp,$$@,$$< $$($(1)_RESULTS)/5_5_eco_routed.sdc flow/eco/extract.tcl flow/eco/timing.tcl flow/eco/wires.tcl flow/lib/eco_cells.tcl flow/lib/eco_clock.tcl \
+		flow/eco/guides.tcl flow/eco/route.tcl flow/lib/detailed_route.tcl flow/eco/budget.tcl \
+		flow/trc/parasitics.tcl flow/trc/route.tcl \
 		constraints/*.sdc,SOURCES LIBRARIES PARASITICS ROUTING ECO,$$(DONT_USE_HOLD) $$(ECO_MOVE_BUDGET) \
 		$$(ECO_ROUTE_CORES) $$(ECO_ROUTE_ANEW) $$(ECO_TIMING_REPAIR) $$(ECO_WIRE_DERATE) $$(ECO_TIMING_ROUNDS) \
 		$$(ECO_TIMING_SETUP_MARGIN))
@@ -187,7 +195,7 @@ $$($(1)_RESULTS)/5_6_eco_timed.odb: $$($(1)_STAMPS)/timing
 # the flow's routed database, which the finishing steps read, and is extracted and timed once more in a session
 # of its own.
 $$($(1)_STAMPS)/swap: $$($(1)_RESULTS)/5_6_eco_timed.odb FORCE
-	$$(call eco_stamp,$$@,$$< $$($(1)_RESULTS)/5_6_eco_timed.sdc flow/eco/extract.tcl flow/eco/swap.tcl flow/eco/budget.tcl \
+	$$(call eco_stamp,$$@,$$< $$($(1)_RESULTS)/5_6_eco_timed.sdc flow/eco/extract.tcl flow/eco/swap.tcl flow/eco/budget.tcl flow/lib/eco_clock.tcl \
 		flow/eco/timing.tcl flow/eco/wires.tcl flow/trc/parasitics.tcl constraints/*.sdc,SOURCES LIBRARIES PARASITICS,$$(ECO_MOVE_BUDGET) \
 		$$(ECO_SWAP_MARGIN) $$(ECO_SWAP_HOLD_GUARD) $$(ECO_REVERT_SLACK))
 
@@ -243,6 +251,37 @@ test-$(1)-supply: $$($(1)_RESULTS)/6_final.gds
 	grep -E '^FAIL macro g_ring.?\[2.?\]\.u_ring\.u_bank1\.u_macro: was .* R0, is .* MY$$$$' $$($(1)_WORK)/cases/turned_macro.log
 	@echo "SUPPLY TEST PASS: the comparison fails on a missing supply via and on a turned macro"
 
+# CLOCK TREE WIRES
+# Every clock net's wires and vias in the revision against its start (scripts/clock_wires.tcl). Only the leaves in
+# NAME_CLOCK_ALLOWED may differ, and only by the wire to a new sink.
+$(1)-clock-wires: $$($(1)_RESULTS)/6_final.gds
+	@mkdir -p build/$(1)/checks/clock_wires
+	TRC_START_ODB=$(2)/6_final.odb TRC_FINAL_ODB=$$($(1)_RESULTS)/6_final.odb TRC_CLOCK_ALLOWED="$$($(1)_CLOCK_ALLOWED)" \
+		$$(ECO_OPENROAD) scripts/clock_wires.tcl > build/$(1)/checks/clock_wires/compare.log 2>&1 || \
+		{ grep -E '^(FAIL|CLOCK)' build/$(1)/checks/clock_wires/compare.log | head -40; exit 1; }
+	grep -E '^(ALLOWED|FIGURE|CLOCK WIRES PASS)' build/$(1)/checks/clock_wires/compare.log
+
+# The comparison must pass the revision's database with one clock leaf's wire written again unchanged, and fail
+# it with the end of one segment of that wire moved by two pitches, on the allowed list or off it.
+test-$(1)-clock-wires: $$($(1)_RESULTS)/6_final.gds
+	@mkdir -p $$($(1)_WORK)/cases
+	TRC_ODB=$$($(1)_RESULTS)/6_final.odb TRC_BAD_ODB=$$($(1)_WORK)/cases/copied_clock_wire.odb TRC_CLOCK_SHIFT=0 \
+		$$(ECO_OPENROAD) tests/cases/moved_clock_segment.tcl > $$($(1)_WORK)/cases/copied_clock_wire_plant.log 2>&1
+	TRC_ODB=$$($(1)_RESULTS)/6_final.odb TRC_BAD_ODB=$$($(1)_WORK)/cases/moved_clock_segment.odb \
+		$$(ECO_OPENROAD) tests/cases/moved_clock_segment.tcl | tee $$($(1)_WORK)/cases/moved_clock_segment_plant.log
+	TRC_START_ODB=$$($(1)_RESULTS)/6_final.odb TRC_FINAL_ODB=$$($(1)_WORK)/cases/copied_clock_wire.odb \
+		$$(ECO_OPENROAD) scripts/clock_wires.tcl > $$($(1)_WORK)/cases/copied_clock_wire.log 2>&1 || \
+		{ echo "The comparison failed a wire written again unchanged"; exit 1; }
+	@net=$$$$(sed -n 's/^Segment moved: \([^,]*\),.*/\1/p' $$($(1)_WORK)/cases/moved_clock_segment_plant.log); \
+	[ -n "$$$$net" ] || { echo "No segment was moved"; exit 1; }; \
+	for allowed in "" "$$$$net"; do \
+		if TRC_START_ODB=$$($(1)_RESULTS)/6_final.odb TRC_FINAL_ODB=$$($(1)_WORK)/cases/moved_clock_segment.odb \
+			TRC_CLOCK_ALLOWED="$$$$allowed" $$(ECO_OPENROAD) scripts/clock_wires.tcl > $$($(1)_WORK)/cases/moved_clock_segment.log 2>&1; then \
+			echo "The comparison passed a moved segment of $$$$net (allowed: $$$$allowed)"; exit 1; fi; \
+		grep -F "FAIL clock net $$$$net: 1 of its" $$($(1)_WORK)/cases/moved_clock_segment.log || exit 1; \
+	done
+	@echo "CLOCK WIRES TEST PASS: the comparison fails on a moved clock segment and passes a wire written again unchanged"
+
 # RESET X CHECK
 # The check must fail on a copy of the revision's sources in which irq_ring has lost its reset.
 $(1)_XCHECK_BAD = build/$(1)/checks/reset_xcheck/no_irq_reset
@@ -268,7 +307,8 @@ $(1)_CHECK_ARGS = CHECKS_DIR=build/$(1)/checks ODB=$$($(1)_RESULTS)/6_final.odb 
 	PLACED_ODB=$(RESULTS)/3_place.odb SCAN_RESULTS=$$($(1)_RESULTS) NETLIST=build/$(1)/checks/scan/6_final.v \
 	SPEF_DIR=build/$(1)/views VIEWS_DIR=build/$(1)/views VIEWS_RESULTS=$$($(1)_RESULTS) CHECKS_RTL="$$($(1)_RTL)"
 $(1)_OWN_CHECKS = layout-figures test-layout-figures clock-skew test-clock-skew $(1)-loop-slack test-loop-slack \
-	scan-shift test-scan-shift reset-xcheck test-$(1)-reset-xcheck test-views-lef $(1)-supply test-$(1)-supply
+	scan-shift test-scan-shift reset-xcheck test-$(1)-reset-xcheck test-views-lef $(1)-supply test-$(1)-supply \
+	$(1)-clock-wires test-$(1)-clock-wires
 
 # GRANT-AND-POP LOOP
 # ECO 1 spends the loop's reserve, so on a revision the loop slack is a figure and not held to the reserve. The
@@ -281,7 +321,7 @@ $(1)-checks: $(1)-views
 	@rm -f build/$(1)/signoff.log
 	$$(call own_checks,build/$(1)/signoff.log,build/$(1)/own,$$($(1)_OWN_CHECKS),$$($(1)_CHECK_ARGS))
 
-$(1): $(1)-final $(1)-views $(1)-supply
+$(1): $(1)-final $(1)-views $(1)-supply $(1)-clock-wires
 	@cat $$($(1)_TIMES)/*
 
 signoff-$(1):
@@ -299,6 +339,11 @@ $(1)-checks-append:
 endef
 
 ECO_OPENROAD = openroad -no_init -no_splash -exit -threads $(ECO_CORES)
+
+# Clock leaves that may gain wire in each revision: the nearest leaf of its own branch for each register that
+# ECO 2 adds (flow/eco/patch.tcl). ECO 1 adds no register.
+eco1_CLOCK_ALLOWED =
+eco2_CLOCK_ALLOWED = clknet_leaf_66_mc_clk_regs clknet_leaf_11_u_regs.reg_clk
 
 # ECO 1 starts from the base's final database, which the base's finishing writes with the GDS (a rule in the
 # Makefile), so that under make -j2 signoff the patch waits for the base. With ECO_BASE naming another build's

@@ -16,6 +16,9 @@ base = "build/flow/results/asap7/trc/base"
 [frozen]
 start = "$base/6_final.odb"
 keep = ["clock_tree", "pins", "pin_order", "outline"]
+# The layers above M7 carry only the supply grid, which the revision keeps shape for shape (make ecoN-supply
+# compares the supply shapes on every layer).
+layers = ["V7", "M8", "V8", "M9"]
 
 [[goal]]
 figure = "cells_moved"

@@ -13,6 +13,9 @@ gds = "build/eco2/flow/results/asap7/trc/base/6_final.gds"
 [frozen]
 start = "build/eco1/flow/results/asap7/trc/base/6_final.odb"
 keep = ["clock_tree", "pins", "pin_order", "outline"]
+# The layers above M7 carry only the supply grid, which the revision keeps shape for shape (make ecoN-supply
+# compares the supply shapes on every layer).
+layers = ["V7", "M8", "V8", "M9"]
 except = ["u_regs.sample_missed*", "u_regs.missed_enable*"]
 reason = "the sample-missed status and its interrupt enable are new registers on existing clock leaves"
 

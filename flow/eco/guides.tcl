@@ -65,7 +65,34 @@ if {$open_count > $::env(TRC_ECO_ROUTE_ANEW)} {
     incr made
   }
   puts "ECO: $made open nets made again for the global route"
+  # Clock leaves that gain a sink keep their wires (flow/lib/eco_clock.tcl), so they are not open. Their new
+  # sinks' clock pins are connected again under the router's eyes, which routes the leaf globally and gives it
+  # guides to the new sink.
+  set leaves {}
+  if {[info exists ::env(TRC_ECO_CLOCK_LEAVES)] && $::env(TRC_ECO_CLOCK_LEAVES) ne ""} {
+    set leaf_file [open $::env(TRC_ECO_CLOCK_LEAVES)]
+    foreach line [split [read $leaf_file] \n] {
+      if {$line eq ""} continue
+      lassign [split $line \t] name inst_name
+      set net [$block findNet $name]
+      set inst [$block findInst $inst_name]
+      if {$net eq "NULL" || $inst eq "NULL" || [$net getWire] eq "NULL"} {
+        utl::error FLW 957 "ECO: clock leaf $name with wires or its new sink $inst_name not found"
+      }
+      set iterm [$inst findITerm CLK]
+      $iterm disconnect
+      $iterm connect $net
+      lappend leaves $net
+    }
+    close $leaf_file
+  }
+  puts "ECO: [llength $leaves] clock leaves connected again to their new sinks"
   global_route -end_incremental
+  foreach net $leaves {
+    if {![llength [$net getGuides]]} {
+      utl::error FLW 958 "ECO: clock leaf [$net getName] has no guides to its new sink"
+    }
+  }
 }
 
 set unguided {}

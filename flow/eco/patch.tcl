@@ -4,6 +4,7 @@
 # wires and are routed again globally, for the detailed route of the next step.
 source $::env(SCRIPTS_DIR)/load.tcl
 source flow/lib/eco_cells.tcl
+source flow/lib/eco_clock.tcl
 source flow/eco/wires.tcl
 source flow/lib/scan_walk.tcl
 load_design 5_5_eco_start.odb 5_5_eco_start.sdc
@@ -230,6 +231,7 @@ foreach net [$block getNets] {
 }
 
 set new_registers {}
+set clock_leaves {}
 foreach entry $new_flops {
   lassign $entry name branch kind
   set flop [$block findInst $name]
@@ -252,6 +254,7 @@ foreach entry $new_flops {
   }
   [$flop findITerm CLK] connect $best
   dict set touched [$best getName] 1
+  lappend clock_leaves [list [$best getName] $name]
   puts [format "ECO: %s clocked from %s, %.1f um from its nearest sink" $name [$best getName] \
     [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
   if {$kind eq "scan"} { lappend new_registers $flop }
@@ -373,6 +376,12 @@ proc report_slack {label} {
 report_slack "before repair"
 report_checks -path_delay max -fields {slew cap fanout} -digits 1
 
+# The clock tree's sinks keep their cells and places, so that no clock net needs a new wire: in E9 the repair
+# resized or swapped 50 registers on 27 clock leaves, whose wires were then cleared and routed anew. The resizer
+# leaves the clock tree's own buffers alone.
+set register_cells [trc_register_cells]
+set_dont_use $register_cells
+puts "ECO: [llength $register_cells] register and clock gate cells kept out of the repair"
 set before [trc_cell_places]
 set delay_cells [get_lib_cells */HB*]
 set_dont_use $delay_cells
@@ -380,6 +389,7 @@ repair_design -verbose
 repair_timing -setup -setup_margin $::env(TRC_ECO_SETUP_MARGIN) -repair_tns 100
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin $::env(TRC_ECO_HOLD_MARGIN)
+unset_dont_use $register_cells
 
 # Cells of the start that the repair left alone keep their places, and new cells stay free.
 trc_legalize_changed $before $new_names
@@ -390,11 +400,28 @@ source flow/eco/budget.tcl
 
 # NETS TO ROUTE AGAIN
 # Every net whose pins changed or moved loses its wires. The global route of the next step finds them by that.
-foreach name [trc_changed_nets $before] {
+foreach name [trc_eco_changed_nets $before] {
   dict set touched $name 1
 }
-set cleared [trc_clear_wires [dict keys $touched]]
+set cleared [trc_clear_wires [trc_signal_nets [dict keys $touched]]]
 puts "ECO: [dict size $touched] nets with changed or moved pins, $cleared routed nets cleared"
+
+# CLOCK LEAVES TO ROUTE
+# A clock net changes only where a new register takes it as its leaf. It keeps its wires and is routed to the new
+# sink from them; the leaves and their new sinks are listed for the global and detailed routes.
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+  if {[lsearch -exact -index 0 $clock_leaves $name] < 0} {
+    utl::error FLW 953 "ECO: clock net $name changes otherwise than by a new sink"
+  }
+}
+set leaf_file [open $::env(RESULTS_DIR)/5_5_eco_clock_leaves.txt w]
+foreach entry $clock_leaves {
+  puts $leaf_file [join $entry \t]
+}
+close $leaf_file
+puts "ECO: [llength $clock_leaves] clock leaves gain a sink"
 
 orfs_write_db $::env(RESULTS_DIR)/5_5_eco_repaired.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_5_eco_repaired.sdc

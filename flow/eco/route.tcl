@@ -40,38 +40,65 @@ proc detailed_route {args} {
   trc_detailed_route_command {*}$args -drc_report_iter_step 1
 }
 
-# CLOCK NETS' RULES
-# The clock tree's nets carry the tree builder's non-default rule (double spacing). The router, started again on the
-# base's routed block, reads about 630 spacing violations between those nets' kept wires and the supply rails on M1
-# and M2 that its own route had left clean, and no pass removes them: in the base's repair stage (R9) both rounds
-# ended their 64 passes at 630. The same block, routed again with the rule taken off the clock nets, showed none
-# (runs/r10_release.rst). So while the router runs, the nets that keep their wires go without the rule, and they get
-# it back before the database is written; nets that are routed here keep it. The clock tree's cells, places and sinks
-# stay as they are.
-proc trc_wire_shapes {net} {
-  set wire [$net getWire]
-  if {$wire eq "NULL"} { return {} }
-  return [list [$wire length] [$wire count]]
+# HELD CLOCK WIRES
+# The clock tree is frozen in its wires too. Every clock net with wires is held while the router runs
+# (flow/lib/eco_clock.tcl), but for the leaves named in TRC_ECO_CLOCK_LEAVES, which gain a sink in this revision
+# and are routed to it from their kept wires. Held wires are fixed shapes to the router. In E9, before the wires
+# were held, the route changed the wires of 25 clock nets near the patch, and rewrote others in place.
+# Held nets keep the tree builder's non-default rule (double spacing), so that new wires keep its distance from
+# them. The router no longer reads the 630 violations that it read on the base's routed block between the kept
+# clock wires and the M1 and M2 rails (runs/r10_release.rst): both are fixed shapes, which it does not check
+# against each other. Those places meet the technology's spacing, which the sign-off deck checks, but not the
+# rule's double spacing (runs/r11_release.rst).
+source flow/lib/eco_clock.tcl
+set leaves {}
+if {[info exists ::env(TRC_ECO_CLOCK_LEAVES)] && $::env(TRC_ECO_CLOCK_LEAVES) ne ""} {
+  set leaf_file [open $::env(TRC_ECO_CLOCK_LEAVES)]
+  foreach line [split [read $leaf_file] \n] {
+    if {$line ne ""} { lappend leaves [lindex [split $line \t] 0] }
+  }
+  close $leaf_file
 }
-set ruled {}
+set held {}
+set routed_leaves {}
 foreach net [$block getNets] {
-  set rule [$net getNonDefaultRule]
-  if {$rule eq "NULL" || [$net getWire] eq "NULL"} continue
-  lappend ruled $net $rule [trc_wire_shapes $net]
-  $net setNonDefaultRule NULL
+  if {[$net getSigType] ne "CLOCK" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+  if {[$net getName] in $leaves} {
+    lappend routed_leaves $net [trc_wire_shapes $net]
+    continue
+  }
+  lappend held $net [trc_wire_shapes $net]
+  trc_hold_wire $net
 }
-puts "ECO: the non-default rule taken off [expr {[llength $ruled] / 3}] routed nets for the detailed route"
+puts "ECO: [expr {[llength $held] / 2}] clock nets held, [expr {[llength $routed_leaves] / 2}] leaves routed to new sinks"
+foreach name $leaves {
+  if {[lsearch -exact [lmap {net shapes} $routed_leaves {$net getName}] $name] < 0} {
+    utl::error FLW 955 "ECO: clock leaf $name to be routed to a new sink has no wires"
+  }
+}
 
+# A repair that only swapped cells to flavours of the same layout opens no net, and the block needs no route.
 source flow/lib/detailed_route.tcl
-trc_detailed_route $drc_report
-
-set rerouted 0
-foreach {net rule shapes} $ruled {
-  $net setNonDefaultRule $rule
-  if {[trc_wire_shapes $net] ne $shapes} { incr rerouted }
+if {$open_nets || [llength $routed_leaves]} {
+  trc_detailed_route $drc_report
+} else {
+  puts "ECO: no open nets and no clock leaves to route, no detailed route"
 }
-puts "ECO: the non-default rule given back to [expr {[llength $ruled] / 3}] nets; the router changed the wires of\
-  $rerouted of them"
+
+set changed 0
+foreach {net shapes} $held {
+  trc_release_wire $net
+  if {[trc_wire_shapes $net] ne $shapes} { incr changed }
+}
+if {$changed} {
+  utl::error FLW 956 "ECO: $changed held clock nets came out of the route with other wires"
+}
+puts "ECO: every held clock net kept its wires"
+foreach {net shapes} $routed_leaves {
+  set now [trc_wire_shapes $net]
+  set kept [llength [lmap shape $shapes { if {$shape ni $now} continue; set shape }]]
+  puts "ECO: clock leaf [$net getName] keeps $kept of its [llength $shapes] shapes and has [llength $now] now"
+}
 
 set violations 0
 if {[file exists $drc_report]} {

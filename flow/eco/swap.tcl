@@ -6,6 +6,7 @@
 # 69 to 124 nets took 10 to 16 ps off. The swaps are made in the database itself, since the resizer's own
 # threshold move stops the session outside an incremental global route, which would take the wires off.
 source $::env(SCRIPTS_DIR)/load.tcl
+source flow/lib/eco_clock.tcl
 load_design $::env(TRC_ECO_STAGE).odb $::env(TRC_ECO_STAGE).sdc
 set ::clock_tree_built 1
 read_sdc $::env(TRC_FLOW_SDC)
@@ -97,7 +98,7 @@ puts "ECO: $changed instances of the start changed, $left more allowed"
 # A faster cell also shortens the hold paths through it, so a cell whose hold slack is below TRC_ECO_SWAP_HOLD_GUARD
 # keeps its threshold: the first draw of this step, without the guard, met setup at +0.7 ps and left hold at -1.4.
 proc trc_swappable {inst} {
-  if {[[$inst getMaster] isSequential] || [$inst isDoNotTouch]} { return "" }
+  if {[[$inst getMaster] isSequential] || [$inst isDoNotTouch] || [trc_on_clock $inst]} { return "" }
   foreach iterm [$inst getITerms] {
     if {![$iterm isOutputSignal]} continue
     set slack [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] slack_min]

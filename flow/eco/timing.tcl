@@ -4,6 +4,7 @@
 # at 0 the step only reports.
 source $::env(SCRIPTS_DIR)/load.tcl
 source flow/lib/eco_cells.tcl
+source flow/lib/eco_clock.tcl
 source flow/eco/wires.tcl
 load_design $::env(TRC_ECO_STAGE).odb $::env(TRC_ECO_STAGE).sdc
 set ::clock_tree_built 1
@@ -69,6 +70,11 @@ while {[gets $start_places line] >= 0} {
 }
 close $start_places
 puts "ECO: [llength $held] unchanged instances of the start held out of the repair, $changed changed ones free"
+# The clock tree's cells and sinks are held too, new registers among them (flow/lib/eco_clock.tcl).
+set clock_held [trc_hold_clock_cells]
+puts "ECO: [llength $clock_held] more clock tree cells and sinks held"
+set register_cells [trc_register_cells]
+set_dont_use $register_cells
 # The repair runs inside an incremental global route, as the base's repair stage does: without it, the first
 # cell swap stopped the session in the global router's database callback (signal 11 in
 # grt::GlobalRouter::addDirtyNet, ECO 1 at 617ce42). The nets that it changes are routed globally again in the
@@ -118,7 +124,8 @@ if {[sta::worst_slack_cmd max] < 0 && $left > 0} {
       set inst [expr {$slash < 0 ? "" : [string range $name 0 [expr {$slash - 1}]]}]
       if {$inst ne "" && $inst eq $previous_inst && [get_property $pin direction] eq "output"} {
         set dbinst [$block findInst $inst]
-        if {$dbinst ne "NULL" && [$dbinst isDoNotTouch] && ![[$dbinst getMaster] isSequential]} {
+        if {$dbinst ne "NULL" && [$dbinst isDoNotTouch] && ![[$dbinst getMaster] isSequential]
+            && ![trc_on_clock $dbinst]} {
           lappend stages [list [expr {[trc_pin_arrival $pin] - [trc_pin_arrival $previous]}] $dbinst]
         }
       }
@@ -139,7 +146,7 @@ if {[sta::worst_slack_cmd max] < 0 && $left > 0} {
   if {[llength $freed]} { trc_size_for_setup }
 }
 unset_dont_use $delay_cells
-foreach inst $held {
+foreach inst [concat $held $clock_held] {
   $inst setDoNotTouch 0
 }
 # Hold is repaired only where it misses, by delay cells in front of the loads, which moves and resizes no held
@@ -147,6 +154,7 @@ foreach inst $held {
 if {[sta::worst_slack_cmd min] < 0} {
   repair_timing -hold -hold_margin $::env(TRC_ECO_HOLD_MARGIN)
 }
+unset_dont_use $register_cells
 
 trc_legalize_changed $before
 check_placement
@@ -154,8 +162,12 @@ report_slack "after repair"
 source flow/eco/budget.tcl
 
 # NETS TO ROUTE AGAIN
-set touched [trc_changed_nets $before]
-if {![llength $touched]} {
+set touched [trc_eco_changed_nets $before]
+set changed_cells 0
+dict for {name place} [trc_cell_places] {
+  if {![dict exists $before $name] || [dict get $before $name] ne $place} { incr changed_cells }
+}
+if {!$changed_cells} {
   utl::error FLW 950 "ECO: the repair changed nothing, and the timing still misses"
 }
 set cleared [trc_clear_wires $touched]
