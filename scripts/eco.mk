@@ -133,13 +133,14 @@ $$($(1)_RESULTS)/5_5_eco_repaired.odb: $$($(1)_STAMPS)/patch
 	test -s $$@
 
 $$($(1)_STAMPS)/guides: $$($(1)_RESULTS)/5_5_eco_repaired.odb FORCE
-	$$(call eco_stamp,$$@,$$< $$($(1)_RESULTS)/5_5_eco_repaired.sdc $$($(1)_RESULTS)/5_5_eco_clock_leaves.txt flow/eco/guides.tcl flow/trc/route.tcl,SOURCES \
+	$$(call eco_stamp,$$@,$$< $$($(1)_RESULTS)/5_5_eco_repaired.sdc $$($(1)_RESULTS)/5_5_eco_clock_leaves.txt \
+		$$($(1)_RESULTS)/5_5_eco_start.odb flow/eco/guides.tcl flow/trc/route.tcl,SOURCES \
 		LIBRARIES ROUTING,$$(ECO_ROUTE_ANEW))
 
 $$($(1)_RESULTS)/5_5_eco_placed.odb: $$($(1)_STAMPS)/guides
 	$$($(1)_STEP) guides $$($(1)_ORFS) run RUN_SCRIPT=flow/eco/guides.tcl RUN_LOG_NAME_STEM=5_5_eco_guides \
 		TRC_ECO_GUIDES_IN=5_5_eco_repaired TRC_ECO_GUIDES_OUT=5_5_eco_placed TRC_ECO_ROUTE_ANEW=$$(ECO_ROUTE_ANEW) \
-		TRC_ECO_CLOCK_LEAVES=$$($(1)_RESULTS)/5_5_eco_clock_leaves.txt
+		TRC_ECO_CLOCK_LEAVES=$$($(1)_RESULTS)/5_5_eco_clock_leaves.txt TRC_ECO_GUIDES_START=$$($(1)_RESULTS)/5_5_eco_start.odb
 	test -s $$@
 
 $$($(1)_STAMPS)/route: $$($(1)_RESULTS)/5_5_eco_placed.odb FORCE

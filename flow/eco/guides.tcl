@@ -14,6 +14,32 @@ proc open_nets {block} {
   return $nets
 }
 
+# NETS WITH OTHER PINS
+# A signal net whose pins differ from those that it had at the start (5_5_eco_start.odb) loses its wires, since
+# they were drawn to the old pins. The patch clears the nets of every cell that is new, resized or moved, but keeps
+# those of a cell swapped in place to another threshold; a pin swap of the repair (66 on ECO 1 in E11) changes the
+# nets of such a cell's pins without changing the cell, and in E11 left 22 nets whose wires missed a pin and two
+# that shorted each other's pins, which the route cleared. Clock nets keep their wires: one that gains a sink is
+# routed to it from them, and the patch stops on any other change of a clock net.
+if {[info exists ::env(TRC_ECO_GUIDES_START)]} {
+  set start_db [odb::dbDatabase_create]
+  odb::read_db $start_db $::env(TRC_ECO_GUIDES_START)
+  set start_pins [dict create]
+  foreach net [[[$start_db getChip] getBlock] getNets] {
+    if {[$net isSpecial]} continue
+    dict set start_pins [$net getName] [lsort [lmap iterm [$net getITerms] { $iterm getName }]]
+  }
+  set repinned 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+    set pins [lsort [lmap iterm [$net getITerms] { $iterm getName }]]
+    if {[dict exists $start_pins [$net getName]] && [dict get $start_pins [$net getName]] eq $pins} continue
+    odb::dbWire_destroy [$net getWire]
+    incr repinned
+  }
+  puts "ECO: $repinned routed nets with other pins than at the start cleared"
+}
+
 # LARGE PATCHES
 # A patch that leaves more than TRC_ECO_ROUTE_ANEW nets open is routed anew, as the base is: every signal net loses
 # its wires and the whole block is routed globally from scratch. ECO 1 opened 3,490 nets; guides made for them

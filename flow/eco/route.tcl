@@ -79,21 +79,51 @@ foreach name $leaves {
 
 # A repair that only swapped cells to flavours of the same layout opens no net, and the block needs no route.
 source flow/lib/detailed_route.tcl
+proc trc_release_all {held} {
+  set changed 0
+  foreach {net shapes} $held {
+    trc_release_wire $net
+    if {[trc_wire_shapes $net] ne $shapes} { incr changed }
+  }
+  if {$changed} {
+    utl::error FLW 956 "ECO: $changed held clock nets came out of the route with other wires"
+  }
+  puts "ECO: every held clock net kept its wires"
+}
+proc trc_open_signal_nets {block} {
+  set names {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] ne "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    lappend names [$net getName]
+  }
+  return $names
+}
 if {$open_nets || [llength $routed_leaves]} {
   trc_detailed_route $drc_report
 } else {
   puts "ECO: no open nets and no clock leaves to route, no detailed route"
 }
+trc_release_all $held
 
-set changed 0
-foreach {net shapes} $held {
-  trc_release_wire $net
-  if {[trc_wire_shapes $net] ne $shapes} { incr changed }
+# NETS LEFT OPEN
+# The router can end clean and still leave a net that had wires at the start without any: on ECO 1 (E11) the two
+# nets between _89879_, which the patch had only swapped to another threshold, and its drivers came out of a
+# clean route with no wires, which the views' parasitics check found. Such nets are routed once more, with the
+# clock wires held again, and any net still open stops the step.
+set left [trc_open_signal_nets $block]
+if {[llength $left]} {
+  puts "ECO: [llength $left] nets without wires after the route, routed again: [lrange $left 0 9]"
+  foreach {net shapes} $held {
+    trc_hold_wire $net
+  }
+  trc_detailed_route $drc_report
+  trc_release_all $held
+  set left [trc_open_signal_nets $block]
+  if {[llength $left]} {
+    utl::error FLW 959 "ECO: [llength $left] nets still without wires after a second route: [lrange $left 0 9]"
+  }
 }
-if {$changed} {
-  utl::error FLW 956 "ECO: $changed held clock nets came out of the route with other wires"
-}
-puts "ECO: every held clock net kept its wires"
+puts "ECO: every signal net with two or more pins has wires"
 foreach {net shapes} $routed_leaves {
   set now [trc_wire_shapes $net]
   set kept [llength [lmap shape $shapes { if {$shape ni $now} continue; set shape }]]
