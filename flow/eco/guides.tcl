@@ -93,8 +93,10 @@ if {$open_count > $::env(TRC_ECO_ROUTE_ANEW)} {
   puts "ECO: $made open nets made again for the global route"
   # Clock leaves that gain a sink keep their wires (flow/lib/eco_clock.tcl), so they are not open. Their new
   # sinks' clock pins are connected again under the router's eyes, which routes the leaf globally and gives it
-  # guides to the new sink.
+  # guides to the new sink. The router takes the wires off a net that it routes again (ECO 2 in E12 lost both
+  # leaves' wires so), so each leaf's wire is detached while it runs and attached again after.
   set leaves {}
+  set leaf_wires {}
   if {[info exists ::env(TRC_ECO_CLOCK_LEAVES)] && $::env(TRC_ECO_CLOCK_LEAVES) ne ""} {
     set leaf_file [open $::env(TRC_ECO_CLOCK_LEAVES)]
     foreach line [split [read $leaf_file] \n] {
@@ -105,6 +107,9 @@ if {$open_count > $::env(TRC_ECO_ROUTE_ANEW)} {
       if {$net eq "NULL" || $inst eq "NULL" || [$net getWire] eq "NULL"} {
         utl::error FLW 957 "ECO: clock leaf $name with wires or its new sink $inst_name not found"
       }
+      set wire [$net getWire]
+      $wire detach
+      lappend leaf_wires $net $wire
       set iterm [$inst findITerm CLK]
       $iterm disconnect
       $iterm connect $net
@@ -114,6 +119,10 @@ if {$open_count > $::env(TRC_ECO_ROUTE_ANEW)} {
   }
   puts "ECO: [llength $leaves] clock leaves connected again to their new sinks"
   global_route -end_incremental
+  foreach {net wire} $leaf_wires {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    $wire attach $net
+  }
   foreach net $leaves {
     if {![llength [$net getGuides]]} {
       utl::error FLW 958 "ECO: clock leaf [$net getName] has no guides to its new sink"
