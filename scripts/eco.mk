@@ -151,8 +151,7 @@ $(1)-route: $$($(1)_RESULTS)/5_5_eco_routed.odb
 $$($(1)_RESULTS)/5_5_eco_routed.odb: $$($(1)_STAMPS)/route
 	$$($(1)_STEP) route $$(ROUTE_WAIT) $$($(1)_ORFS) run RUN_SCRIPT=flow/eco/route.tcl \
 		RUN_LOG_NAME_STEM=5_5_eco_route TRC_ECO_ROUTE_IN=5_5_eco_placed TRC_ECO_ROUTE_OUT=5_5_eco_routed \
-		TRC_ECO_ROUTE_THREADS=$$(ECO_ROUTE_CORES) TRC_ECO_ROUTE_ANEW=$$(ECO_ROUTE_ANEW) \
-		TRC_ECO_CLOCK_LEAVES=$$($(1)_RESULTS)/5_5_eco_clock_leaves.txt
+		TRC_ECO_ROUTE_THREADS=$$(ECO_ROUTE_CORES) TRC_ECO_ROUTE_ANEW=$$(ECO_ROUTE_ANEW)
 	test -s $$@
 
 $$($(1)_STAMPS)/timing: $$($(1)_RESULTS)/5_5_eco_routed.odb FORCE

@@ -40,6 +40,24 @@ if {[info exists ::env(TRC_ECO_GUIDES_START)]} {
   puts "ECO: $repinned routed nets with other pins than at the start cleared"
 }
 
+# CLOCK LEAVES THAT GAIN A SINK
+# The patch keeps the wires of a clock leaf that takes a new register. The detailed router, though, does not route a
+# net that has wires to a pin that they miss: in E12 both of ECO 2's leaves kept their 52 and 51 shapes and gained
+# none, and the new registers' clock pins stayed open, while the route ended clean. So such a leaf loses its wires
+# here and is routed anew, like any open net. Its other shapes then change too, which the clock wire comparison
+# reports (make eco2-clock-wires).
+if {[info exists ::env(TRC_ECO_CLOCK_LEAVES)] && $::env(TRC_ECO_CLOCK_LEAVES) ne ""} {
+  set leaf_file [open $::env(TRC_ECO_CLOCK_LEAVES)]
+  foreach line [split [read $leaf_file] \n] {
+    if {$line eq ""} continue
+    set net [$block findNet [lindex [split $line \t] 0]]
+    if {$net eq "NULL"} { utl::error FLW 957 "ECO: clock leaf [lindex [split $line \t] 0] not found" }
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    puts "ECO: clock leaf [$net getName] cleared, to be routed anew to its new sink"
+  }
+  close $leaf_file
+}
+
 # LARGE PATCHES
 # A patch that leaves more than TRC_ECO_ROUTE_ANEW nets open is routed anew, as the base is: every signal net loses
 # its wires and the whole block is routed globally from scratch. ECO 1 opened 3,490 nets; guides made for them
@@ -91,43 +109,7 @@ if {$open_count > $::env(TRC_ECO_ROUTE_ANEW)} {
     incr made
   }
   puts "ECO: $made open nets made again for the global route"
-  # Clock leaves that gain a sink keep their wires (flow/lib/eco_clock.tcl), so they are not open. Their new
-  # sinks' clock pins are connected again under the router's eyes, which routes the leaf globally and gives it
-  # guides to the new sink. The router takes the wires off a net that it routes again (ECO 2 in E12 lost both
-  # leaves' wires so), so each leaf's wire is detached while it runs and attached again after.
-  set leaves {}
-  set leaf_wires {}
-  if {[info exists ::env(TRC_ECO_CLOCK_LEAVES)] && $::env(TRC_ECO_CLOCK_LEAVES) ne ""} {
-    set leaf_file [open $::env(TRC_ECO_CLOCK_LEAVES)]
-    foreach line [split [read $leaf_file] \n] {
-      if {$line eq ""} continue
-      lassign [split $line \t] name inst_name
-      set net [$block findNet $name]
-      set inst [$block findInst $inst_name]
-      if {$net eq "NULL" || $inst eq "NULL" || [$net getWire] eq "NULL"} {
-        utl::error FLW 957 "ECO: clock leaf $name with wires or its new sink $inst_name not found"
-      }
-      set wire [$net getWire]
-      $wire detach
-      lappend leaf_wires $net $wire
-      set iterm [$inst findITerm CLK]
-      $iterm disconnect
-      $iterm connect $net
-      lappend leaves $net
-    }
-    close $leaf_file
-  }
-  puts "ECO: [llength $leaves] clock leaves connected again to their new sinks"
   global_route -end_incremental
-  foreach {net wire} $leaf_wires {
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-    $wire attach $net
-  }
-  foreach net $leaves {
-    if {![llength [$net getGuides]]} {
-      utl::error FLW 958 "ECO: clock leaf [$net getName] has no guides to its new sink"
-    }
-  }
 }
 
 set unguided {}
