@@ -283,9 +283,13 @@ Notes for the chip's timing:
 Status
 ======
 
-Both revisions are signed off at release 1.0: the sign-off command passes
-every check on the base's layout (run R7, again in R10) and on the ECO
-revision's (run E10). The clock skew within one branch (the ungated
+Both revisions are signed off at release 1.0 (commit 7c85a01): the
+sign-off command passes every check on the base's layout (run R7, again in
+R10) and on the ECO revision's (run E10), with the project's clock-skew
+check open for both. The ECO revision of release 1.0 keeps the base's
+clock tree cells, places and sinks, but not all of its wires: ECO 1 routed
+57 of the 1,662 clock nets again, and ECO 2 four more. An ECO revision whose clock wires are
+those of the base (release 1.1) is not delivered yet. The clock skew within one branch (the ungated
 registers with the SRAM clock pins) is 12.5 ps over the plan's 30 ps target
 at SS in the base and 13.1 ps in the ECO revision, which the chip
 does not see at the ports: the port registers lie within 17.4 ps (base) and

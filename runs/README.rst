@@ -311,6 +311,30 @@ their typical-only views and is an estimate.
      - 0 (sign-off)
      - 8,246 / 8,343 / 8,347
      - R10: the release run
+   * - E11
+     - 12
+     - ECO 1 on R9's database with the clock wires held (flow of 4e0b3f5), to GDS and views; four earlier calls stopped on RSZ-3006, DRT-0218, a crash at the router's end and the views' parasitics check
+     - 53,277 (E9's synthesis)
+     - 842 added, 99 removed, 400 of 400 start instances changed (stage's count)
+     - +1.3 (stage, after the threshold swaps; -37.1 after the route)
+     - 0
+     - +4.3 (stage)
+     - 0
+     - router 0; sign-off: routing 33 and drc 6 (M4.S.2), failed
+     - 8,346 (sign-off)
+     - R11: E11 and E12
+   * - E12
+     - 12
+     - ECO 2 on E11's database: a first route stopped on FLW-0955 (leaves' wires taken off), a second left the new registers' clock pins open; third call in build when the record was written
+     - 53,383
+     - not read
+     - not read
+     - not read
+     - not read
+     - 0
+     - not run
+     - not read
+     - R11: E11 and E12
 
 P2 and P3 were placed by the flow as it stood just before commit 7cef093.
 P4 is the same flow as committed there, rebuilt from a clean checkout by the

@@ -8,13 +8,15 @@ The picture shows the final layout of run R7 (the base): logic (light blue), flo
 
 ## Status
 
-**Release 1.0** is the release of commit 7c85a01: run R10, `make -j3 signoff` in R9's checkout, a clean clone of 9d9b077 with an empty build folder that R9's `make -j2 final` and the later calls of `make` brought to 7c85a01, the stage stamps redoing only the stages whose inputs had changed (`runs/r10_release.rst`).
+**Release 1.0** is the release of commit 7c85a01 (run R10) and stays the release of record: the base, ECO 1 (run E9) and the ECO revision (run E10) each give `SIGNOFF PASS` there, in `make signoff` and in `signoff run --release`, and the own checks pass on all three but the clock skew within one branch, which is open in `signoff/pending` for each revision. So each is **SIGNOFF PASS, with the own clock-skew check open** (`runs/r10_release.rst`). Release 1.0 keeps the clock tree's cells, places and sinks in both ECO revisions but not its wires: its ECO 1 moved 57 of the 1,662 clock nets and its ECO 2 four more.
 
-- The **base** (first stepping) is **signed off**: `SIGNOFF PASS` on `signoff/trc.toml` with 29 checks passed in R10, and `signoff run --release` on the same build passed too (29 checks, at c3f74a2, with no base input changed since). Its figures equal those of R7 (commit 490a43e), R8 and R9.
-- The **ECO revision** (second stepping, ECO 1 and ECO 2) is **signed off**: `SIGNOFF PASS` on `signoff/trc_eco2.toml` with 30 checks passed in R10 (run E10, ECO 2 on ECO 1's routed database), and `signoff run --release` on it passed too (30 checks). ECO 1 alone (run E9, on the base's routed database) gave `SIGNOFF PASS` on `signoff/trc_eco1.toml` with 30 checks passed, and `signoff run --release` on it passed (30 checks).
-- The project's own checks pass on all three, except the clock skew within one branch, which stays open in `signoff/pending` for each revision. Three tests of the revisions' own checks failed in R10 on a race between two makes over one stamp file, not on the layout, and passed when run again in the same checkout (commit e9fe731 removes the race; `runs/r10_release.rst`).
+**Release 1.1 is not declared.** From commit 6e1d50a the ECO stage on `main` holds every clock net's wires through its routes (`runs/r11_release.rst`). ECO 1 built with it (run E11, at commit 4e0b3f5's flow) keeps all 1,662 clock nets segment for segment and via for via (`make eco1-clock-wires` passes, and every other own check of ECO 1 passes but clock-skew), but:
 
-Base figures come from R7 and are equal in R8, R9 and R10; ECO revision figures come from E10 at 543d953, and are equal in R10 unless another run is named. SRAM paths rest on the macros' typical-only views, so their timing, power and IR figures are estimates.
+- `signoff run signoff/trc_eco1.toml --record` on E11 (R11) failed its `routing` check, with 33 rule violations between held clock wires and new signal wires on M4 and M5 (corner spacing, end-of-line keep-out and spacing, one metal spacing), and its `drc` check, with 6 markers of M4.S.2 (40 nm spacing) in the 63 of 312 windows that the deck read. The router did not read those rules between new wires and the clock nets that it held as special wiring. So E11 is not signed off, and its figures were not recorded in `runs/signoff.csv`.
+- Its clock insertion and spread are not back at the base's: 261.8 ps at TT against 254.3 ps, since the new wires beside the unchanged clock wires add coupling (the root net reads 10.7 fF against 8.7 fF).
+- The ECO revision on E11 (run E12) was still being built when this status was written; the router did not route a leaf that kept its wires to a new register's clock pin, so from commit f2c3f56 those two leaves are routed anew, which `make eco2-clock-wires` reports as changed.
+
+The flow on `main` therefore does not reproduce release 1.0's ECO layouts, and what it builds for the ECO revisions does not sign off yet; the base's stages are unchanged and still build release 1.0's base. The figures below are release 1.0's: base figures from R7, equal in R8, R9 and R10; ECO revision figures from E10 at 543d953, equal in R10 unless another run is named. SRAM paths rest on the macros' typical-only views, so their timing, power and IR figures are estimates.
 
 | target | specification | base (first stepping) | ECO revision (second stepping) |
 | --- | --- | --- | --- |
@@ -55,23 +57,25 @@ Closed:
 - The flow to GDS, the repair stage on the routed database, finishing, and the hand-off views of both revisions (`make views`, `make eco2-views`).
 - The base signed off (R7, again in R8, R9 and R10), and `signoff run --release` on it.
 - ECO 1 and ECO 2 as patches to the RTL, specifications, model and bench (`eco/`), with their sign-off configurations; CI runs their function checks (`make ci-eco`).
-- The ECO stage on the routed database (`scripts/eco.mk`, `flow/eco/`): synthesis of the patched sources, the cone copy, placement of the new cells with every other instance locked, the new flops on the nearest leaf of their own branch and in the nearest scan chain, the incremental global route and a detailed route around the old wires, the timing rounds, the threshold swaps, fill and GDS, each a make target redone when its inputs change.
-- ECO 1 (E9) and the ECO revision (E10) signed off, each with `signoff run --release`, within the move budget of 400, with the clock tree, pins, pin order and outline frozen and the supply grid and macros as in their start (`make ecoN-supply`, seen to fail on a missing via and a turned macro).
+- The ECO stage on the routed database (`scripts/eco.mk`, `flow/eco/`): synthesis of the patched sources, the cone copy, placement of the new cells with every other instance locked, the new flops on the nearest leaf of their own branch and in the nearest scan chain, the incremental global route and a detailed route around the old wires that holds the clock wires (from 6e1d50a), the timing rounds (off from E11), the threshold swaps, fill and GDS, each a make target redone when its inputs change.
+- In release 1.0 (7c85a01): ECO 1 (E9) and the ECO revision (E10), each SIGNOFF PASS with the own clock-skew check open, and `signoff run --release` on each, within the move budget of 400, with the clock tree, pins, pin order and outline frozen and the supply grid and macros as in their start (`make ecoN-supply`, seen to fail on a missing via and a turned macro).
 - The grant-and-pop loop kept its 80 ps reserve in the base (104.7 ps in R7), and ECO 1 closes on it at sign-off without moving the tree or the macros.
 - Slew at SS, clock-pin slew at TT and the port registers' distance from the mean arrival, each missed in R3 and met in R4 (`runs/r4_closure.rst`).
 - Hold buffers counted by endpoint and cut by ordering the scan chains by clock leaf (`make hold-classes`).
 - The abstract's M7 band: M7 open over the reserved band, since the chip routes the controller-to-PHY bus there, and obstructed everywhere else (`doc/integration.rst`, `make test-views-lef`).
-- The project's own checks, each seen to fail on a planted bad input: floorplan and scan targets, layout figures, clock skew within every branch and insertion, the loop's reserve, scan shift through every chain, the four-state reset simulation, the abstract's M7 band, and for the ECO revisions the supply-grid and macro comparison.
+- The project's own checks, each seen to fail on a planted bad input: floorplan and scan targets, layout figures, clock skew within every branch and insertion, the loop's reserve, scan shift through every chain, the four-state reset simulation, the abstract's M7 band, and for the ECO revisions the supply-grid and macro comparison and the clock wire comparison (`make ecoN-clock-wires`, seen to fail on a planted moved segment and to pass a wire written again unchanged).
+- The cause of the ECO revisions' clock changes in release 1.0, read segment by segment: the patch's repair resized or swapped 50 registers on 27 leaves and cleared them, and the router moved 30 more clock nets near the patch; the "197 rerouted ruled nets" of E8 and E9 were the same shapes written again (`runs/r11_release.rst`). The 630 violations that the router reads between the base's clock wires and the rails lie where the tree does not meet its own double-spacing rule (18 to 27 nm against 36 nm) but meets the technology's 18 nm.
 
 Open:
 - Clock skew within a branch, in every revision: the ungated branch with the SRAM clock pins spreads 42.5, 30.9 and 31.7 ps at SS, TT and FF in the base (R7) and 43.1, 31.6, 31.2 ps in the ECO revision, against 30 ps (best R5: 34.4, 30.1, 29.0 ps); the other 78 branches are within 30 ps. The leaf balance steps by one clock buffer on estimated wires, and the routed result came out 14 ps wider than the tree stage's estimate; a finer step or a second balance on global-route parasitics is the next attempt. Four attempts (R1 to R4) have not closed it, so it stays in `signoff/pending`.
-- The ECO routes change the clock tree's wires: in ECO 1's first route the router rerouted all 197 clock nets that carry the tree builder's double-spacing rule, whose rule the stage takes off while the router runs (`runs/r10_release.rst`, R9). The tree's cells, places and sinks stay, and [frozen] clock_tree passes, but the insertion at TT rose from 254.3 to 262.2 ps and the spread over all sinks from 34.9 to 41.9 ps (E9, `make eco1-checks`).
-- ECO 1 spends nearly all of the move budget: the stage counts 397 start instances moved or resized of 400 (sign-off's `cells_moved`, which leaves resized cells out, counts 92). The patch's repair changed 388 of them, most on estimates that it derates for the detour of the opened nets (1.4 times the platform's wire RC, from E8's routed new nets at 1.37 times their estimate).
+- The clock tree frozen in its wires (release 1.1): the ECO stage now holds the wires (E11: all 1,662 clock nets unchanged, where E9 moved 57), but E11 fails sign-off's routing check (33 violations between the held clock wires and new wires) and DRC (6 M4 spacing markers), and its insertion at TT (261.8 ps) and spread over all sinks (42.0 ps) stay 7.5 and 7.1 ps above the base's from coupling to the new wires beside the clock nets. The next attempt keeps new wires off the held shapes by the rules the router does not apply to special wiring (a routing blockage or spacing halo around each held shape), and then routes ECO 2's two leaves to their new registers without moving their other shapes, which the router did not do from kept wires (E12). `runs/r11_release.rst` has the causes and figures.
+- ECO 1 with the wires held reaches setup only by the threshold swaps, at +1.3 ps in the stage's own timing (E11), with the move budget spent to the last instance (400 of 400 by the stage's count); the timing rounds' reroute stopped at 3,816 violations once (cause not found) and is switched off (`ECO_TIMING_ROUNDS = 0`).
+- ECO 1 spends nearly all of the move budget: in release 1.0 the stage counts 397 start instances moved or resized of 400 (sign-off's `cells_moved`, which leaves resized cells out, counts 92), in E11 400 of 400. The patch's repair changed 388 of them in E9 and 337 in E11, most on estimates that it derates for the detour of the opened nets (1.4 times the platform's wire RC, from E8's routed new nets at 1.37 times their estimate). The patch's size (842 cells, about half of them copies of the pointer registers' cones) is the next lever, and copies of start gates that still exist were not reused.
 - The base's repair stage runs its router for all 64 passes in each round, since the router reads about 630 violations between the clock tree's kept wires and the supply rails that its first route had left clean (R9); about 80 minutes of the stage change nothing. The stage does not count its router's violations, and the layout is judged by the sign-off deck, which passed. The ECO stage's route takes the clock rule off kept wires for that reason; the base's stage is left as signed off, since a change would rebuild the base.
-- A complete `make signoff` from an empty build folder does not fit one working session here: the base takes about four and a half hours of run time, ECO 1 about an hour and a half and ECO 2 about 40 minutes, and each sign-off run 15 to 30 minutes. The stage stamps let a stopped `make signoff` go on where it stopped, and R10 is such a run.
+- A complete `make signoff` from an empty build folder does not fit one working session here (about seven hours; see "Use" for the measured stage times), and a release check of 1.0 on another machine of the same kind was still in the base's repair stage after 4 hours 55 minutes. The stage stamps let a stopped `make signoff` go on where it stopped, and R10 is such a run.
 - ECO 1 costs more than the plan's 60 gates and one flop: its patch adds 842 cells and no flop, about 105 per arbiter for the round robin of FINAL records, the fill test and the select, and the rest for copies of the pointer registers' cones (`eco/eco1/1_rtl.patch`, reason in its specification change). The specification's "about 550 more cells" was not measured again.
 - Room around the ring arbiters and the register block for the ECO cells was not reserved. ECO 1's patch places each new cell at the middle of its placed neighbours and legalizes it, with four sites of padding; whether two sites would do has not been tried.
-- The router's report files of each pass, which the ECO route asks for, have not been read.
+- The router's per-pass reports of E9's first route were read for the clock nets (`runs/r11_release.rst`); the other routes' per-pass reports have not been read.
 - Repeated code that `duplicates` still lists: the scan, reset and bench top levels declare the same port list each, and the four steps that time a routed database (the base's repair stage, the ECO patch, timing step and threshold swaps) each report their slack with the same lines. The cells and nets of a repair, the retried detailed route and the scan-chain walk are shared procedures in `flow/lib/`.
 
 ## RTL freeze
@@ -95,6 +99,10 @@ make release          # signoff run --release on the three configurations, on wh
 ```
 
 `make signoff` builds the base, then ECO 1 on the base's routed database and the ECO revision on ECO 1's. Each configuration (`signoff/trc.toml`, `trc_eco1.toml`, `trc_eco2.toml`) is then judged by the sign-off command and the project's own checks, with the verdicts in `build/signoff.log` and `build/ecoN/signoff.log` and a summary at the end. With `-j2` a revision's sign-off runs beside the build of the next.
+
+Run times measured here (15 cores, 47 GB; `runs/r11_release.rst`, "Run times of a clean build"): the base about 4.5 hours from an empty build folder (R9: synthesis to placement 13 minutes, clock tree 13, global route 7, detailed route 82, the repair stage on the routed database 148, finishing 6), ECO 1 about 1.5 hours with its timing rounds (E9) and 47 minutes of ECO stage from its patch without them (E11), the ECO revision about 40 minutes (E10), and each sign-off run 30 to 40 minutes. The base's repair stage runs its router to the pass limit in both rounds; a release check of 1.0 on another machine of the same kind was still in its first round after 4 hours 55 minutes, with router passes of 26 to 28 minutes. So a complete `make signoff` takes about seven hours here and may not fit one working session.
+
+A stopped `make signoff` is continued by calling it again in the same checkout: each stage's stamp holds the content of its inputs, so a stage whose outputs exist and whose inputs are unchanged is not run again, and a stage that was stopped starts from its beginning (a detailed route from pass 0). `make -n` does not show this, since the stamps are checked by commands that always run.
 
 | target | what it does |
 | --- | --- |
