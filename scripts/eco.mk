@@ -144,7 +144,7 @@ $$($(1)_RESULTS)/5_5_eco_placed.odb: $$($(1)_STAMPS)/guides
 	test -s $$@
 
 $$($(1)_STAMPS)/route: $$($(1)_RESULTS)/5_5_eco_placed.odb FORCE
-	$$(call eco_stamp,$$@,$$< $$($(1)_RESULTS)/5_5_eco_placed.sdc $$($(1)_RESULTS)/5_5_eco_clock_leaves.txt flow/eco/route.tcl \
+	$$(call eco_stamp,$$@,$$< $$($(1)_RESULTS)/5_5_eco_placed.sdc flow/eco/route.tcl \
 		flow/lib/detailed_route.tcl flow/lib/eco_clock.tcl,SOURCES LIBRARIES ROUTING,$$(ECO_ROUTE_CORES) $$(ECO_ROUTE_ANEW))
 
 $(1)-route: $$($(1)_RESULTS)/5_5_eco_routed.odb

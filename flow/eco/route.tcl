@@ -42,40 +42,24 @@ proc detailed_route {args} {
 
 # HELD CLOCK WIRES
 # The clock tree is frozen in its wires too. Every clock net with wires is held while the router runs
-# (flow/lib/eco_clock.tcl), but for the leaves named in TRC_ECO_CLOCK_LEAVES, which gain a sink in this revision
-# and are routed to it from their kept wires. Held wires are fixed shapes to the router. In E9, before the wires
-# were held, the route changed the wires of 25 clock nets near the patch, and rewrote others in place.
-# Held nets keep the tree builder's non-default rule (double spacing), so that new wires keep its distance from
-# them. The router no longer reads the 630 violations that it read on the base's routed block between the kept
+# (flow/lib/eco_clock.tcl); a leaf that gains a sink has lost its wires in the guides step and is routed like any
+# open net. Held wires are fixed shapes to the router. In E9, before the wires were held, the route changed the
+# wires of 25 clock nets near the patch.
+# Held nets keep the tree builder's non-default rule. The router, though, does not apply every rule between new
+# wires and special wiring: on E11 sign-off's routing check found 33 corner, end-of-line and spacing violations
+# between held clock wires and new wires on M4 and M5, and the deck 6 more, which is open (runs/r11_release.rst).
+# The router no longer reads the 630 violations that it read on the base's routed block between the kept
 # clock wires and the M1 and M2 rails (runs/r10_release.rst): both are fixed shapes, which it does not check
 # against each other. Those places meet the technology's spacing, which the sign-off deck checks, but not the
 # rule's double spacing (runs/r11_release.rst).
 source flow/lib/eco_clock.tcl
-set leaves {}
-if {[info exists ::env(TRC_ECO_CLOCK_LEAVES)] && $::env(TRC_ECO_CLOCK_LEAVES) ne ""} {
-  set leaf_file [open $::env(TRC_ECO_CLOCK_LEAVES)]
-  foreach line [split [read $leaf_file] \n] {
-    if {$line ne ""} { lappend leaves [lindex [split $line \t] 0] }
-  }
-  close $leaf_file
-}
 set held {}
-set routed_leaves {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
-  if {[$net getName] in $leaves} {
-    lappend routed_leaves $net [trc_wire_shapes $net]
-    continue
-  }
   lappend held $net [trc_wire_shapes $net]
   trc_hold_wire $net
 }
-puts "ECO: [expr {[llength $held] / 2}] clock nets held, [expr {[llength $routed_leaves] / 2}] leaves routed to new sinks"
-foreach name $leaves {
-  if {[lsearch -exact [lmap {net shapes} $routed_leaves {$net getName}] $name] < 0} {
-    utl::error FLW 955 "ECO: clock leaf $name to be routed to a new sink has no wires"
-  }
-}
+puts "ECO: [expr {[llength $held] / 2}] clock nets held"
 
 # A repair that only swapped cells to flavours of the same layout opens no net, and the block needs no route.
 source flow/lib/detailed_route.tcl
@@ -98,10 +82,10 @@ proc trc_open_signal_nets {block} {
   }
   return $names
 }
-if {$open_nets || [llength $routed_leaves]} {
+if {$open_nets} {
   trc_detailed_route $drc_report
 } else {
-  puts "ECO: no open nets and no clock leaves to route, no detailed route"
+  puts "ECO: no open nets, no detailed route"
 }
 trc_release_all $held
 
@@ -124,11 +108,6 @@ if {[llength $left]} {
   }
 }
 puts "ECO: every signal net with two or more pins has wires"
-foreach {net shapes} $routed_leaves {
-  set now [trc_wire_shapes $net]
-  set kept [llength [lmap shape $shapes { if {$shape ni $now} continue; set shape }]]
-  puts "ECO: clock leaf [$net getName] keeps $kept of its [llength $shapes] shapes and has [llength $now] now"
-}
 
 set violations 0
 if {[file exists $drc_report]} {
