@@ -325,14 +325,14 @@ their typical-only views and is an estimate.
      - R11: E11 and E12
    * - E12
      - 12
-     - ECO 2 on E11's database: a first route stopped on FLW-0955 (leaves' wires taken off), a second left the new registers' clock pins open; third call in build when the record was written
+     - ECO 2 on E11's database (flow of f2c3f56), to GDS and views; a first route stopped on FLW-0955 (leaves' wires taken off), a second left the new registers' clock pins open; the two leaves routed anew fail ``make eco2-clock-wires``; sign-off not run
      - 53,383
-     - not read
-     - not read
-     - not read
-     - not read
+     - 67 start instances of E11 changed (stage's count)
+     - +10.5 (stage, after the threshold swaps; -0.7 after the route)
      - 0
-     - not run
+     - +4.4 (stage)
+     - 0
+     - router 0; sign-off not run
      - not read
      - R11: E11 and E12
 

@@ -462,9 +462,26 @@ the new registers' clock pins stayed open. From commit f2c3f56 such a leaf
 loses its wires in the guides step and is routed anew, and
 ``make eco2-clock-wires`` reports it as changed.
 
+The third call (flow of f2c3f56) ran through to GDS, views and the supply
+comparison. Its route of 221 open nets (219 and the two leaves) held the
+other 1,660 clock nets and ended clean; the timing step read -0.7 ps after
+it, and the threshold swaps (67 cells) +10.5 ps with hold at +4.4 ps, with 67
+start instances of E11 changed. The supply comparison passed (``SUPPLY
+PASS: 79874 shapes on 16 layers and 10 macros as at the start``). The clock
+wire comparison against E11, with the two leaves allowed::
+
+   FAIL clock net clknet_leaf_11_u_regs.reg_clk: 37 of its 51 distinct shapes missing, 52 added
+   FAIL clock net clknet_leaf_66_mc_clk_regs: 36 of its 52 distinct shapes missing, 79 added
+   CLOCK WIRES FAIL: 2 of 1662 clock nets differ from the start
+
+So every clock net but the two leaves is unchanged, and the two leaves,
+routed anew, change by more than the wire to their new registers: the own
+check fails, as it should. E12's sign-off and its other own checks were not
+run before the end of the working session.
+
 Not done in this record: ECO 1 clean at sign-off with the wires held; the
-ECO revision's build to its end, its sign-off and own checks; the release
-runs; release 1.1.
+two leaves routed to their new sinks from their kept wires; the ECO
+revision's sign-off and own checks; the release runs; release 1.1.
 
 E11's figures from that run (``SIGNOFF FAIL trc_eco1: 27 passed; failed:
 routing, drc``), against E9's of release 1.0:

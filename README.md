@@ -14,7 +14,7 @@ The picture shows the final layout of run R7 (the base): logic (light blue), flo
 
 - `signoff run signoff/trc_eco1.toml --record` on E11 (R11) failed its `routing` check, with 33 rule violations between held clock wires and new signal wires on M4 and M5 (corner spacing, end-of-line keep-out and spacing, one metal spacing), and its `drc` check, with 6 markers of M4.S.2 (40 nm spacing) in the 63 of 312 windows that the deck read. The router did not read those rules between new wires and the clock nets that it held as special wiring. So E11 is not signed off, and its figures were not recorded in `runs/signoff.csv`.
 - Its clock insertion and spread are not back at the base's: 261.8 ps at TT against 254.3 ps, since the new wires beside the unchanged clock wires add coupling (the root net reads 10.7 fF against 8.7 fF).
-- The ECO revision on E11 (run E12) was still being built when this status was written; the router did not route a leaf that kept its wires to a new register's clock pin, so from commit f2c3f56 those two leaves are routed anew, which `make eco2-clock-wires` reports as changed.
+- The ECO revision on E11 (run E12, flow of f2c3f56) was built to GDS and views (setup +10.5 ps and hold +4.4 ps in the stage's own timing, supply comparison passed) but not signed off. The router did not route a leaf that kept its wires to a new register's clock pin, so those two leaves are routed anew, and `make eco2-clock-wires` fails on them (37 of 51 and 36 of 52 shapes gone); the other 1,660 clock nets are as in E11.
 
 The flow on `main` therefore does not reproduce release 1.0's ECO layouts, and what it builds for the ECO revisions does not sign off yet; the base's stages are unchanged and still build release 1.0's base. The figures below are release 1.0's: base figures from R7, equal in R8, R9 and R10; ECO revision figures from E10 at 543d953, equal in R10 unless another run is named. SRAM paths rest on the macros' typical-only views, so their timing, power and IR figures are estimates.
 
