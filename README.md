@@ -111,7 +111,7 @@ A stopped `make signoff` is continued by calling it again in the same checkout: 
 | `make check-floorplan`, `layout-figures`, `clock-skew`, `loop-slack`, `scan-shift`, `reset-xcheck` | the project's own checks; each has a `test-` target that must see it fail |
 | `make hold-classes` | hold buffers of a database by the pin kind that they feed (a report) |
 | `make eco-src` | copies of the sources with the ECO patches applied, in `build/eco1/src` and `build/eco2/src` |
-| `make eco1`, `eco2` and their steps (`ecoN-synth`, `-plan`, `-patch`, `-route`, `-timing`, `-final`, `-views`, `-supply`, `-checks`, `signoff-ecoN`) | the ECO revisions on the routed database: ECO 1 on the base's (`ECO_BASE`), ECO 2 on ECO 1's; a patch that leaves more than `ECO_ROUTE_ANEW` (10,000) nets open is routed anew from its guides |
+| `make eco1`, `eco2` and their steps (`ecoN-synth`, `-plan`, `-patch`, `-route`, `-timing`, `-final`, `-views`, `-supply`, `-clock-wires`, `-checks`, `signoff-ecoN`) | the ECO revisions on the routed database: ECO 1 on the base's (`ECO_BASE`), ECO 2 on ECO 1's; a patch that leaves more than `ECO_ROUTE_ANEW` (10,000) nets open is routed anew from its guides |
 | `make ci-eco` | lock, design and bench of both ECO configurations on their patched sources |
 | `make early`, `placed-figures`, `picture`, `bench` | early sign-off on the placed database, placed figures, the layout picture, the bench alone |
 
