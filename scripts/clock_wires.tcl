@@ -3,7 +3,8 @@
 # database. A clock net keeps exactly the shapes that it had at the start. The nets named in TRC_CLOCK_ALLOWED,
 # leaves that gain a sink in the revision, may gain shapes, the wire to the new sink, but keep every shape of the
 # start. A clock net that is missing, new and not allowed, or changed in any shape fails.
-# Shapes are compared as drawn: a segment by its layer and rectangle, a via by its name and place.
+# Shapes are compared as drawn: a segment by its layer and rectangle, a via by its name and place, a patch (a line
+# end's taper or a pin's minimum-area rectangle) by its layer and rectangle.
 source flow/lib/eco_clock.tcl
 proc clock_shapes {path} {
   set db [odb::dbDatabase_create]
@@ -40,7 +41,7 @@ if {[dict size $start] < 2} {
 
 # Layer of a shape, for the counts: a via by its cut layer's name in the via's name, a segment by its layer.
 proc shape_layer {shape} {
-  if {[lindex $shape 0] eq "via"} { return "via [lindex $shape 1]" }
+  if {[lindex $shape 0] in {via patch}} { return [lrange $shape 0 1] }
   return [lindex $shape 0]
 }
 proc shape_difference {here there} {

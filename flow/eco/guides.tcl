@@ -41,21 +41,57 @@ if {[info exists ::env(TRC_ECO_GUIDES_START)]} {
 }
 
 # CLOCK LEAVES THAT GAIN A SINK
-# The patch keeps the wires of a clock leaf that takes a new register. The detailed router, though, does not route a
-# net that has wires to a pin that they miss: in E12 both of ECO 2's leaves kept their 52 and 51 shapes and gained
-# none, and the new registers' clock pins stayed open, while the route ended clean. So such a leaf loses its wires
-# here and is routed anew, like any open net. Its other shapes then change too, which the clock wire comparison
-# reports (make eco2-clock-wires).
+# A clock leaf that takes a new register keeps every shape of its wires and gains only a wire to the new sink. The
+# detailed router does not route a net that has wires to a pin that they miss: in E12 both of ECO 2's leaves kept
+# their 52 and 51 shapes and gained none, and the new registers' clock pins stayed open while the route ended clean;
+# routed anew instead, they lost 37 and 36 of their shapes. So each new sink is joined by a bridge, a clock net of
+# its own from the new register's clock pin to the clock pin of the leaf's nearest old register, which the leaf's
+# wire already reaches. The router routes the bridge with the leaf's wires held (flow/eco/route.tcl), and the route
+# step then adds the bridge's wire to the leaf's and gives both pins back to the leaf. The pins move before the
+# incremental global route starts, since it takes the wires off a routed net whose pins change under it (E12).
+proc pin_centre {iterm} {
+  set box [$iterm getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
 if {[info exists ::env(TRC_ECO_CLOCK_LEAVES)] && $::env(TRC_ECO_CLOCK_LEAVES) ne ""} {
   set leaf_file [open $::env(TRC_ECO_CLOCK_LEAVES)]
-  foreach line [split [read $leaf_file] \n] {
-    if {$line eq ""} continue
-    set net [$block findNet [lindex [split $line \t] 0]]
-    if {$net eq "NULL"} { utl::error FLW 957 "ECO: clock leaf [lindex [split $line \t] 0] not found" }
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-    puts "ECO: clock leaf [$net getName] cleared, to be routed anew to its new sink"
-  }
+  set entries [lmap line [split [read $leaf_file] \n] { if {$line eq ""} continue; split $line \t }]
   close $leaf_file
+  set new_registers [lmap entry $entries { lindex $entry 1 }]
+  set bridges 0
+  foreach entry $entries {
+    lassign $entry leaf_name register
+    set leaf [$block findNet $leaf_name]
+    set flop [$block findInst $register]
+    if {$leaf eq "NULL" || $flop eq "NULL"} { utl::error FLW 957 "ECO: clock leaf $leaf_name or register $register not found" }
+    set pin [$flop findITerm CLK]
+    if {[$pin getNet] ne $leaf} { utl::error FLW 957 "ECO: $register/CLK is not on the clock leaf $leaf_name" }
+    lassign [pin_centre $pin] x y
+    set nearest NULL
+    foreach iterm [$leaf getITerms] {
+      set inst [$iterm getInst]
+      if {[$inst getName] in $new_registers || [[$iterm getMTerm] getName] ne "CLK"
+          || ![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} continue
+      lassign [pin_centre $iterm] sx sy
+      set distance [expr {abs($sx - $x) + abs($sy - $y)}]
+      if {$nearest eq "NULL" || $distance < $nearest_distance} {
+        set nearest $iterm
+        set nearest_distance $distance
+      }
+    }
+    if {$nearest eq "NULL" || [$leaf getWire] eq "NULL"} {
+      utl::error FLW 957 "ECO: clock leaf $leaf_name has no wire or no old register to join $register to"
+    }
+    set bridge [odb::dbNet_create $block "${leaf_name}_eco_bridge_$bridges"]
+    $bridge setSigType CLOCK
+    foreach iterm [list $pin $nearest] {
+      $iterm disconnect
+      $iterm connect $bridge
+    }
+    incr bridges
+    puts [format "ECO: %s joins %s/CLK to %s/CLK on clock leaf %s, %.2f um apart" [$bridge getName] $register \
+      [[$nearest getInst] getName] $leaf_name [expr {double($nearest_distance) / [$block getDbUnitsPerMicron]}]]
+  }
 }
 
 # LARGE PATCHES

@@ -42,12 +42,12 @@ proc detailed_route {args} {
 
 # HELD CLOCK WIRES
 # The clock tree is frozen in its wires too. Every clock net with wires is held while the router runs
-# (flow/lib/eco_clock.tcl); a leaf that gains a sink has lost its wires in the guides step and is routed like any
-# open net. Held wires are fixed shapes to the router. In E9, before the wires were held, the route changed the
-# wires of 25 clock nets near the patch.
-# Held nets keep the tree builder's non-default rule. The router, though, does not apply every rule between new
-# wires and special wiring: on E11 sign-off's routing check found 33 corner, end-of-line and spacing violations
-# between held clock wires and new wires on M4 and M5, and the deck 6 more, which is open (runs/r11_release.rst).
+# (flow/lib/eco_clock.tcl); a leaf that gains a sink keeps its wires held too, and its new sink is reached by a
+# bridge net from the guides step, routed like any open net. Held wires are fixed shapes to the router. In E9, before
+# the wires were held, the route changed the wires of 25 clock nets near the patch. Held nets keep the tree builder's
+# non-default rule. In E11 the held shapes lacked the wires' patches, and sign-off's routing check found 33 corner,
+# end-of-line and spacing violations between them and new wires on M4 and M5, and the deck 6 more
+# (runs/r11_release.rst); the patches are held since.
 # The router no longer reads the 630 violations that it read on the base's routed block between the kept
 # clock wires and the M1 and M2 rails (runs/r10_release.rst): both are fixed shapes, which it does not check
 # against each other. Those places meet the technology's spacing, which the sign-off deck checks, but not the
@@ -88,6 +88,36 @@ if {$open_nets} {
   puts "ECO: no open nets, no detailed route"
 }
 trc_release_all $held
+
+# BRIDGES TO NEW SINKS
+# A bridge from the guides step joins a new register's clock pin to an old register's on the same leaf. Its wire is
+# added to the leaf's, whose own shapes stay as they were, and both pins go back to the leaf.
+proc trc_merge_bridges {block} {
+  foreach net [$block getNets] {
+    if {![regexp {^(.*)_eco_bridge_[0-9]+$} [$net getName] - leaf_name]} continue
+    set leaf [$block findNet $leaf_name]
+    if {$leaf eq "NULL" || [$leaf getWire] eq "NULL" || [$net getWire] eq "NULL"} {
+      utl::error FLW 961 "ECO: bridge [$net getName] or its clock leaf has no wire after the route"
+    }
+    set leaf_shapes [llength [trc_wire_shapes $leaf]]
+    set bridge_shapes [llength [trc_wire_shapes $net]]
+    [$leaf getWire] append [$net getWire]
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+      $iterm disconnect
+      $iterm connect $leaf
+    }
+    odb::dbNet_destroy $net
+    if {[llength [trc_wire_shapes $leaf]] != $leaf_shapes + $bridge_shapes} {
+      utl::error FLW 961 "ECO: clock leaf $leaf_name has [llength [trc_wire_shapes $leaf]] shapes after its bridge,\
+        not $leaf_shapes and $bridge_shapes"
+    }
+    puts "ECO: clock leaf $leaf_name keeps its $leaf_shapes shapes and gains $bridge_shapes from [join $pins { to }]"
+  }
+}
+trc_merge_bridges $block
+set held [concat {*}[lmap {net shapes} $held { list $net [trc_wire_shapes $net] }]]
 
 # NETS LEFT OPEN
 # The router can end clean and still leave a net that had wires at the start without any: on ECO 1 (E11) the two
