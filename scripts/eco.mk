@@ -261,8 +261,9 @@ $(1)-clock-wires: $$($(1)_RESULTS)/6_final.gds
 		{ grep -E '^(FAIL|CLOCK)' build/$(1)/checks/clock_wires/compare.log | head -40; exit 1; }
 	grep -E '^(ALLOWED|FIGURE|CLOCK WIRES PASS)' build/$(1)/checks/clock_wires/compare.log
 
-# The comparison must pass the revision's database with one clock leaf's wire written again unchanged, and fail
-# it with the end of one segment of that wire moved by two pitches, on the allowed list or off it.
+# The comparison must pass the revision's database with one clock leaf's wire, patches included, written again
+# unchanged, and fail it with the end of one segment of that wire moved by two pitches, on the allowed list or off
+# it, and with its first patch widened by 9 nm.
 test-$(1)-clock-wires: $$($(1)_RESULTS)/6_final.gds
 	@mkdir -p $$($(1)_WORK)/cases
 	TRC_ODB=$$($(1)_RESULTS)/6_final.odb TRC_BAD_ODB=$$($(1)_WORK)/cases/copied_clock_wire.odb TRC_CLOCK_SHIFT=0 \
@@ -280,7 +281,17 @@ test-$(1)-clock-wires: $$($(1)_RESULTS)/6_final.gds
 			echo "The comparison passed a moved segment of $$$$net (allowed: $$$$allowed)"; exit 1; fi; \
 		grep -F "FAIL clock net $$$$net: 1 of its" $$($(1)_WORK)/cases/moved_clock_segment.log || exit 1; \
 	done
-	@echo "CLOCK WIRES TEST PASS: the comparison fails on a moved clock segment and passes a wire written again unchanged"
+	TRC_ODB=$$($(1)_RESULTS)/6_final.odb TRC_BAD_ODB=$$($(1)_WORK)/cases/widened_clock_patch.odb TRC_CLOCK_PATCH_SHIFT=9 \
+		$$(ECO_OPENROAD) tests/cases/moved_clock_segment.tcl | tee $$($(1)_WORK)/cases/widened_clock_patch_plant.log
+	@net=$$$$(sed -n 's/^Patch widened: \([^,]*\),.*/\1/p' $$($(1)_WORK)/cases/widened_clock_patch_plant.log); \
+	[ -n "$$$$net" ] || { echo "No patch was widened"; exit 1; }; \
+	if TRC_START_ODB=$$($(1)_RESULTS)/6_final.odb TRC_FINAL_ODB=$$($(1)_WORK)/cases/widened_clock_patch.odb \
+		$$(ECO_OPENROAD) scripts/clock_wires.tcl > $$($(1)_WORK)/cases/widened_clock_patch.log 2>&1; then \
+		echo "The comparison passed a widened patch of $$$$net"; exit 1; fi; \
+	grep -E "^FAIL clock net $$$$net: 1 of its .*patch M[0-9] missing 1, patch M[0-9] added 1" \
+		$$($(1)_WORK)/cases/widened_clock_patch.log
+	@echo "CLOCK WIRES TEST PASS: the comparison fails on a moved clock segment and on a widened patch, and passes a wire\
+		with a patch written again unchanged"
 
 # RESET X CHECK
 # The check must fail on a copy of the revision's sources in which irq_ring has lost its reset.
