@@ -93,7 +93,7 @@ $(1)_TIMED = mkdir -p $$($(1)_TIMES); step() { name=$$$$1; shift; \
 	echo "$$$$name: $$$$(cat $$($(1)_TIMES)/$$$$name.new)" > $$($(1)_TIMES)/$$$$name; rm $$($(1)_TIMES)/$$$$name.new; }; step
 
 .PHONY: $(1) signoff-all-$(1) $(1)-checks-append $(1)-synth $(1)-plan $(1)-patch $(1)-route $(1)-timing $(1)-final $(1)-views $(1)-supply test-$(1)-supply \
-	$(1)-clock-wires test-$(1)-clock-wires \
+	$(1)-clock-wires test-$(1)-clock-wires $(1)-rule-spacing \
 	$(1)-checks $(1)-loop-slack test-$(1)-reset-xcheck signoff-$(1)
 
 # Synthesis of the patched sources with the base's settings, so that registers keep their names.
@@ -288,10 +288,21 @@ test-$(1)-clock-wires: $$($(1)_RESULTS)/6_final.gds
 	if TRC_START_ODB=$$($(1)_RESULTS)/6_final.odb TRC_FINAL_ODB=$$($(1)_WORK)/cases/widened_clock_patch.odb \
 		$$(ECO_OPENROAD) scripts/clock_wires.tcl > $$($(1)_WORK)/cases/widened_clock_patch.log 2>&1; then \
 		echo "The comparison passed a widened patch of $$$$net"; exit 1; fi; \
-	grep -E "^FAIL clock net $$$$net: 1 of its .*patch M[0-9] missing 1, patch M[0-9] added 1" \
-		$$($(1)_WORK)/cases/widened_clock_patch.log
+	grep -F "FAIL clock net $$$$net: 1 of its" $$($(1)_WORK)/cases/widened_clock_patch.log | \
+		grep -E "patch M[0-9] missing 1, patch M[0-9] added 1"
 	@echo "CLOCK WIRES TEST PASS: the comparison fails on a moved clock segment and on a widened patch, and passes a wire\
 		with a patch written again unchanged"
+
+# CLOCK TREE RULE SPACING (a report)
+# How far other nets run beside the ruled clock nets inside the tree rule's spacing, at the start and in the
+# revision (scripts/clock_rule_spacing.py). The sign-off routing check holds those nets to the technology's spacing.
+$(1)-rule-spacing: $$($(1)_RESULTS)/6_final.gds
+	@mkdir -p build/$(1)/checks/rule_spacing
+	TRC_ODB=$(2)/6_final.odb openroad -python -no_init -no_splash -exit scripts/clock_rule_spacing.py \
+		> build/$(1)/checks/rule_spacing/start.log 2>&1 || { cat build/$(1)/checks/rule_spacing/start.log; exit 1; }
+	TRC_ODB=$$($(1)_RESULTS)/6_final.odb openroad -python -no_init -no_splash -exit scripts/clock_rule_spacing.py \
+		> build/$(1)/checks/rule_spacing/final.log 2>&1 || { cat build/$(1)/checks/rule_spacing/final.log; exit 1; }
+	@for log in start final; do echo "$$$$log:"; grep -E '^(FIGURE|  )' build/$(1)/checks/rule_spacing/$$$$log.log; done
 
 # RESET X CHECK
 # The check must fail on a copy of the revision's sources in which irq_ring has lost its reset.
