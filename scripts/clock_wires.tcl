@@ -5,7 +5,7 @@
 # start. A clock net that is missing, new and not allowed, or changed in any shape fails.
 # Shapes are compared as drawn: a segment by its layer and rectangle, a via by its name and place, a patch (a line
 # end's taper or a pin's minimum-area rectangle) by its layer and rectangle.
-source flow/lib/held_wires.tcl
+source flow/lib/eco_clock.tcl
 proc clock_shapes {path} {
   set db [odb::dbDatabase_create]
   odb::read_db $db $path

@@ -145,7 +145,7 @@ $$($(1)_RESULTS)/5_5_eco_placed.odb: $$($(1)_STAMPS)/guides
 
 $$($(1)_STAMPS)/route: $$($(1)_RESULTS)/5_5_eco_placed.odb FORCE
 	$$(call eco_stamp,$$@,$$< $$($(1)_RESULTS)/5_5_eco_placed.sdc flow/eco/route.tcl \
-		flow/lib/detailed_route.tcl flow/lib/held_wires.tcl,SOURCES LIBRARIES ROUTING,$$(ECO_ROUTE_CORES) $$(ECO_ROUTE_ANEW))
+		flow/lib/detailed_route.tcl flow/lib/eco_clock.tcl,SOURCES LIBRARIES ROUTING,$$(ECO_ROUTE_CORES) $$(ECO_ROUTE_ANEW))
 
 $(1)-route: $$($(1)_RESULTS)/5_5_eco_routed.odb
 $$($(1)_RESULTS)/5_5_eco_routed.odb: $$($(1)_STAMPS)/route
@@ -156,7 +156,7 @@ $$($(1)_RESULTS)/5_5_eco_routed.odb: $$($(1)_STAMPS)/route
 
 $$($(1)_STAMPS)/timing: $$($(1)_RESULTS)/5_5_eco_routed.odb FORCE
 	$$(call eco_stamp,$$@,$$< $$($(1)_RESULTS)/5_5_eco_routed.sdc flow/eco/extract.tcl flow/eco/timing.tcl flow/eco/wires.tcl flow/lib/eco_cells.tcl flow/lib/eco_clock.tcl \
-		flow/eco/guides.tcl flow/eco/route.tcl flow/lib/detailed_route.tcl flow/lib/held_wires.tcl flow/eco/budget.tcl \
+		flow/eco/guides.tcl flow/eco/route.tcl flow/lib/detailed_route.tcl flow/eco/budget.tcl \
 		flow/trc/parasitics.tcl flow/trc/route.tcl \
 		constraints/*.sdc,SOURCES LIBRARIES PARASITICS ROUTING ECO,$$(DONT_USE_HOLD) $$(ECO_MOVE_BUDGET) \
 		$$(ECO_ROUTE_CORES) $$(ECO_ROUTE_ANEW) $$(ECO_TIMING_REPAIR) $$(ECO_WIRE_DERATE) $$(ECO_TIMING_ROUNDS) \

@@ -42,7 +42,7 @@ proc detailed_route {args} {
 
 # HELD CLOCK WIRES
 # The clock tree is frozen in its wires too. Every clock net with wires is held while the router runs
-# (flow/lib/held_wires.tcl); a leaf that gains a sink keeps its wires held too, and its new sink is reached by a
+# (flow/lib/eco_clock.tcl); a leaf that gains a sink keeps its wires held too, and its new sink is reached by a
 # bridge net from the guides step, routed like any open net. Held wires are fixed shapes to the router. In E9, before
 # the wires were held, the route changed the wires of 25 clock nets near the patch. Held nets keep the tree builder's
 # non-default rule. In E11 the held shapes lacked the wires' patches, and sign-off's routing check found 33 corner,
@@ -52,7 +52,7 @@ proc detailed_route {args} {
 # clock wires and the M1 and M2 rails (runs/r10_release.rst): both are fixed shapes, which it does not check
 # against each other. Those places meet the technology's spacing, which the sign-off deck checks, but not the
 # rule's double spacing (runs/r11_release.rst).
-source flow/lib/held_wires.tcl
+source flow/lib/eco_clock.tcl
 set held {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK" || [$net isSpecial] || [$net getWire] eq "NULL"} continue

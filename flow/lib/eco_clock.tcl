@@ -1,6 +1,6 @@
 # THE CLOCK TREE IN AN ECO
-# The clock tree of the start is frozen: its cells, places and sinks here, its wires in flow/lib/held_wires.tcl. The
-# base's repair stage does not read this file.
+# The clock tree of the start is frozen: its cells, places and sinks, and its wires. The base's repair stage does not
+# read this file.
 
 # LAYOUTS OF A CELL'S FLAVOURS
 # A cell's pins and its obstructions on the routing and cut layers, with its size. The platform's LVT, RVT and SLVT
@@ -89,4 +89,125 @@ proc trc_hold_clock_cells {{free {}}} {
     lappend held $inst
   }
   return $held
+}
+
+# WIRES OF THE CLOCK TREE
+
+# The shapes of a net's wire as drawn: a segment as {LAYER xMin yMin xMax yMax}, a via as {via NAME x y} and a patch as
+# {patch LAYER xMin yMin xMax yMax}, in database units. A patch is a rectangle that the router adds at a path's point,
+# for a line end's taper or a pin's minimum area (12,425 on the base's 1,662 clock nets). The database's path reader
+# skips patches, so they are read from the wire's own code: a path's layer, its point's x and y, then the patch's
+# four offsets from that point. Any other order stops the reading, since a patch missed is a shape not compared and
+# not held: in E11 the held wires lacked every patch, and sign-off found new wires in their end-of-line keep-out.
+proc trc_wire_patches {wire} {
+  set tech [[[$wire getBlock] getDb] getTech]
+  if {![info exists ::trc_layer_by_id]} {
+    foreach layer [$tech getLayers] { set ::trc_layer_by_id([$layer getId]) [$layer getName] }
+  }
+  set patches {}
+  set count [$wire length]
+  for {set i 0} {$i < $count} {incr i} {
+    if {([$wire getOpcode $i] & 31) != 14} continue
+    set code [lmap k {-3 -2 -1 1 2 3} { expr {$i + $k < 0 || $i + $k >= $count ? -1 : [$wire getOpcode [expr {$i + $k}]] & 31} }]
+    if {$code ne {0 4 5 11 11 11} || ![info exists ::trc_layer_by_id([$wire getData [expr {$i - 3}]])]} {
+      utl::error FLW 960 "ECO: patch at entry $i of the wire of [[$wire getNet] getName] not read (codes $code)"
+    }
+    set layer $::trc_layer_by_id([$wire getData [expr {$i - 3}]])
+    set x [$wire getData [expr {$i - 2}]]
+    set y [$wire getData [expr {$i - 1}]]
+    lassign [lmap k {0 1 2 3} { $wire getData [expr {$i + $k}] }] dx0 dy0 dx1 dy1
+    lappend patches [list patch $layer [expr {$x + min($dx0, $dx1)}] [expr {$y + min($dy0, $dy1)}] \
+      [expr {$x + max($dx0, $dx1)}] [expr {$y + max($dy0, $dy1)}]]
+  }
+  return $patches
+}
+proc trc_wire_shapes {net} {
+  set shapes {}
+  set wire [$net getWire]
+  if {$wire eq "NULL"} { return $shapes }
+  set itr [odb::dbWirePathItr]
+  set wire_path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  $itr begin $wire
+  while {[$itr getNextPath $wire_path]} {
+    while {[$itr getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} { set via [$shape getVia] }
+        lappend shapes [list via [$via getName] {*}[$shape getViaXY]]
+      } else {
+        lappend shapes [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+    }
+  }
+  return [concat $shapes [trc_wire_patches $wire]]
+}
+
+# HELD WIRES
+# The detailed router reroutes a routed net wherever a violation lies near it: wire type FIXED and dont_touch do not
+# stop it, and in E9 it changed 25 clock nets that the patch had left alone. It reads a special net's special wires
+# as fixed shapes, which it neither moves nor checks against other fixed shapes, and routes other nets around them.
+# So while it runs, a held net is special, with each shape of its wire, patches included, as a special wire of the
+# same rectangle (truncated ends, so that the router's reading is the drawn shape). Three more things are kept aside for the
+# router's run, each of which went wrong once on ECO 1 (E11):
+# - the net's route guides, which the router reads for special nets too and stops on (DRT-0218, a guide not
+#   connected to the design);
+# - the net's own wire, detached from the net, since the router at its end destroys the wire of every net that has
+#   one and writes back only the nets that it routed;
+# - the net's pins, disconnected, since the router at its end writes access points for every connected pin and
+#   stopped the session on the pins of special nets, for which it had computed none (signal 11 in
+#   odb::dbITerm::setAccessPoint).
+# Afterwards the special wires are removed, and the wire, the pins and the guides go back to the net.
+proc trc_hold_wire {net} {
+  set block [$net getBlock]
+  set tech [[$block getDb] getTech]
+  set guides {}
+  foreach guide [$net getGuides] {
+    lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested] \
+      [$guide isJumper] [$guide isConnectedToTerm]]
+  }
+  $net clearGuides
+  set swire [odb::dbSWire_create $net ROUTED]
+  foreach shape [trc_wire_shapes $net] {
+    if {[lindex $shape 0] eq "via"} {
+      lassign $shape - name x y
+      set via [$tech findVia $name]
+      if {$via eq "NULL"} { set via [$block findVia $name] }
+      if {$via eq "NULL"} { utl::error FLW 954 "ECO: via $name of [$net getName] not found" }
+      odb::dbSBox_create $swire $via $x $y COREWIRE
+    } elseif {[lindex $shape 0] eq "patch"} {
+      lassign $shape - name x0 y0 x1 y1
+      odb::dbSBox_create $swire [$tech findLayer $name] $x0 $y0 $x1 $y1 COREWIRE
+    } else {
+      lassign $shape name x0 y0 x1 y1
+      odb::dbSBox_create $swire [$tech findLayer $name] $x0 $y0 $x1 $y1 COREWIRE
+    }
+  }
+  set wire [$net getWire]
+  $wire detach
+  set iterms [$net getITerms]
+  foreach iterm $iterms {
+    $iterm disconnect
+  }
+  set ::trc_held([$net getName]) [list $wire $iterms $guides]
+  $net setSpecial
+}
+proc trc_release_wire {net} {
+  lassign $::trc_held([$net getName]) wire iterms guides
+  $net clearSpecial
+  foreach swire [$net getSWires] {
+    odb::dbSWire_destroy $swire
+  }
+  $wire attach $net
+  foreach iterm $iterms {
+    $iterm connect $net
+  }
+  foreach entry $guides {
+    lassign $entry layer via_layer box congested jumper to_term
+    set guide [odb::dbGuide_create $net $layer $via_layer $box $congested]
+    $guide setIsJumper $jumper
+    $guide setIsConnectedToTerm $to_term
+  }
+  unset ::trc_held([$net getName])
 }

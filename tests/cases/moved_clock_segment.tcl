@@ -3,7 +3,7 @@
 # by entry with its last point moved by two routing pitches along its segment, which the clock wire comparison must
 # report. TRC_CLOCK_SHIFT = 0 writes the wire again unchanged, which the comparison must pass. TRC_CLOCK_PATCH_SHIFT
 # widens the wire's first patch by that many database units instead, which the comparison must report too.
-source flow/lib/held_wires.tcl
+source flow/lib/eco_clock.tcl
 read_db $::env(TRC_ODB)
 set block [ord::get_db_block]
 set shift [expr {[info exists ::env(TRC_CLOCK_SHIFT)] ? $::env(TRC_CLOCK_SHIFT) : 72}]
