@@ -335,6 +335,54 @@ their typical-only views and is an estimate.
      - router 0; sign-off not run
      - not read
      - R11: E11 and E12
+   * - E13
+     - 12
+     - ECO 1 on R9's database with every clock shape held, patches included (flow of bb2a6da), to GDS and views; ``make verdict-eco1`` with ``--record`` and ``--release``: SIGNOFF PASS, own checks pass but clock-skew
+     - 53,277 (E9's synthesis)
+     - 842 added, 99 removed, 400 of 400 start instances changed (stage's count); 79 moved (sign-off)
+     - +1.2 (sign-off)
+     - 0
+     - +4.4 (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 8,346
+     - R11: E13
+   * - E14
+     - 12
+     - ECO 2 on E13 with its two leaves kept and joined to the new registers by bridges (flow of bb2a6da), to GDS and views; ``make verdict-eco2`` with ``--record`` and ``--release``: SIGNOFF PASS, own checks pass but clock-skew
+     - 53,383
+     - 49 of 400 start instances changed (stage's count); 0 moved (sign-off)
+     - +10.1 (sign-off)
+     - 0
+     - +4.5 (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 8,350
+     - R11: E14
+   * - E15
+     - 12
+     - ECO 1 as E13 with obstructions that keep the trunks' rule spacing (flow of 9ec2128), to GDS and views; clock insertion within 2.2 ps of the base's, setup missed; not signed off
+     - 53,277 (E9's synthesis)
+     - 400 of 400 (stage's count)
+     - -2.3 (stage, after the threshold swaps)
+     - not read
+     - +6.4 (stage)
+     - 0
+     - router 0
+     - not read
+     - R11: E15
+   * - R12
+     - 12
+     - ``signoff run --release`` at 089c87a on the base (R9's build), E13 and E14: SIGNOFF PASS on all three; release 1.1
+     - 52,947 / 53,277 / 53,383
+     - as in R9, E13 and E14
+     - +6.2 / +1.2 / +10.1 (sign-off)
+     - 0
+     - +8.9 / +4.4 / +4.5 (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 8,246 / 8,346 / 8,350
+     - R11: release 1.1
 
 P2 and P3 were placed by the flow as it stood just before commit 7cef093.
 P4 is the same flow as committed there, rebuilt from a clean checkout by the
@@ -352,8 +400,9 @@ test.
 
 ``runs/signoff.csv`` holds the main sign-off figures that the ``record``
 check compares each run with. It is written by ``signoff run
-signoff/trc.toml --record``, here by a recording run on R7's build, and is renewed
-the same way after a change that moves the figures.
+signoff/trc.toml --record``, here by a recording run on R7's build for the base
+and by the recording runs of E13 and E14 for the two ECO configurations, and
+is renewed the same way after a change that moves the figures.
 
 ``runs/r3_loop_analysis.rst`` follows the grant-and-pop loop from P4 and R2
 to the fixes. ``make loop-slack`` gives the loop's slack at sign-off: 5.4 ps

@@ -5,10 +5,13 @@ Release 1.0 (commit 7c85a01, run R10) kept the clock tree's cells, places
 and sinks in both ECO revisions, which is all that sign-off's ``[frozen]
 clock_tree`` compares, but not its wires: ECO 1's clock insertion at TT rose
 from 254.3 to 262.2 ps and the spread over all sinks from 34.9 to 41.9 ps
-(E9). This record finds the cause and holds the wires (E11, E12); the
-held layout did not sign off, so release 1.1 is not declared and release
-1.0 stays the release of record. The base and its figures stay as
-released: no input of a base stage changed, and the base is not rebuilt.
+(E9). This record finds the cause and holds the wires: E11 and E12 held
+them but missed their patches and did not sign off; E13 (ECO 1) and E14 (the
+ECO revision) hold every shape, patches included, sign off, and are
+release 1.1. E15 shows that the insertion also comes back to the base's
+once new wires keep the trunks' spacing rule, at a setup cost that the
+move budget cannot pay. The base and its figures stay as released: no
+input of a base stage changed, and the base is not rebuilt.
 
 Run times of a clean build
 --------------------------
@@ -375,8 +378,8 @@ half of them copies of the pointer registers' cones, and a copied gate
 that duplicates a start gate which still exists could reuse it. That was
 not done here.
 
-Clock figures with the wires held
----------------------------------
+Clock figures of E11
+--------------------
 
 ``make ecoN-checks`` (``clock-skew``, on each revision's view SPEF) against
 the base's figures of R7 (equal in R9):
@@ -417,10 +420,8 @@ whose names read the same in both SPEFs, 24 gained over 1% and 12 lost
 over 1%. With the net's own shapes unchanged, the difference is coupling
 to the wires that the ECO routes beside them. The router kept the held
 nets as fixed shapes, but whether it held the tree builder's double
-spacing from new wires to a special net was not checked. Keeping new
-wires off the clock trunks (a routing blockage around each held shape, or
-the trunks' rule applied to the new nets) is the next attempt; it has not
-been tried.
+spacing from new wires to a special net was not checked. It did not: see "The
+tree rule's spacing" and E15 below.
 
 E11's sign-off
 --------------
@@ -439,9 +440,9 @@ commit 4e0b3f5 (the flow files of E11), beside ECO 2's build::
          and 5 more; the deck ran on 63 of the die's 312 windows
 
 So the router, holding the clock nets as special wiring, routed new
-signal wires beside them without the end-of-line, corner and spacing rules
-that it applies between two routed nets, and its own check, which ended at
-0, did not read them either. The layout is not clean, and ECO 1 of E11 is
+signal wires too close to them, and its own check, which ended at 0, did
+not read them either. The cause, found in E13 below, was not the router's
+rules but the held shapes: they lacked the wires' patches. The layout is not clean, and ECO 1 of E11 is
 not signed off. The run was left to finish for its other figures, which
 were not committed to ``runs/signoff.csv``. The own checks of E11
 (``make eco1-checks``) all passed but clock-skew, among them
@@ -478,10 +479,6 @@ So every clock net but the two leaves is unchanged, and the two leaves,
 routed anew, change by more than the wire to their new registers: the own
 check fails, as it should. E12's sign-off and its other own checks were not
 run before the end of the working session.
-
-Not done in this record: ECO 1 clean at sign-off with the wires held; the
-two leaves routed to their new sinks from their kept wires; the ECO
-revision's sign-off and own checks; the release runs; release 1.1.
 
 E11's figures from that run (``SIGNOFF FAIL trc_eco1: 27 passed; failed:
 routing, drc``), against E9's of release 1.0:
@@ -524,3 +521,363 @@ routing, drc``), against E9's of release 1.0:
 comparison (``signoff validate`` accepted them too), beside
 ``make eco1-supply``. The move budget by sign-off's ``cells_moved`` is 79
 and by the stage's count 400.
+
+E13: ECO 1 with the wires' patches held
+---------------------------------------
+
+**Cause of E11's violations.** The held shapes came from the database's
+path reader (``odb::dbWirePathItr``), which returns a wire's segments and
+vias but not its patches: the rectangles that the router adds at a path's
+point for a line end's taper or a pin's minimum area. The base's 1,662
+clock nets carry 12,425 of them. So the router saw each held clock net
+without its patches, and routed new wires beside the patches as if the
+metal were not there. All 33 of E11's routing markers lie nearer a patch
+of their clock net than any segment of it on the marker's layer (5 to 23
+nm from a patch, 43 to 63 nm from a segment; read on E11's database), for
+instance ``clknet_0_g_slot[6].u_slot.slot_clk``, whose M4 segment ends at
+x = 48.792 um and whose taper patch runs on to 48.817 um, 47 nm from
+``net5231``'s new wire end against the keep-out's 48 nm. The router does
+apply these rules against special wiring; it only lacked the shapes. The
+clock wire comparison had the same gap: it compared segments and vias, not
+patches.
+
+**Fix** (commit bb2a6da): the wire's patches are read from the wire's own
+code (``trc_wire_patches`` in ``flow/lib/eco_clock.tcl``: a path's layer,
+its point, then the patch's four offsets from that point; any other order
+stops the reading with ``FLW-0960``). They are held as special wires with
+the rest and compared by ``make ecoN-clock-wires``, which now reads 92,367
+shapes on the base's clock nets (79,942 segments and vias, 12,425 patches).
+Its test (commit b64a77f) plants three cases on the revision's database: a
+clock leaf with a patch written again unchanged (must pass), one segment's
+end moved by two pitches (must fail) and the leaf's first patch widened by
+9 nm (must fail, as ``patch M2 missing 1, patch M2 added 1``). E11's
+database passes the new comparison against the base: its wires, patches
+included, had never been touched.
+
+**E13** (``make eco1 ROUTE_LOCK=/var/cache/drt.lock`` in R9's checkout at
+commit bb2a6da; ``flow/lib/eco_clock.tcl`` changed, so the patch ran
+again, with the same result as E11's fourth call: 337 start instances
+moved or resized, 1,691 nets with changed pins, 631 routed nets cleared;
+synthesis and plan were E9's). The guides step cleared the same 24 nets
+with other pins, and the route held all 1,662 clock nets with their
+patches and ended clean after 9 passes (9,326 / 1,633 / 1,172 / 276 / 115
+/ 64 / 6 / 6 / 0 violations, 17.6 minutes). The timing step read -47.9 ps
+(TNS -1,809.9 ps) and hold +4.4 ps on the route's extraction, and the
+threshold swaps::
+
+   ECO: 18 start instances given back their start threshold
+   ECO: 85 passes, 35 endpoints within 10 ps with nothing left to swap, 0 of the budget left
+   ECO: 132 cells swapped to SLVT in all
+   ECO after threshold swaps
+   worst slack max 1.2
+   worst slack min 4.4
+   ECO: 400 instances of the start moved or resized, 104 removed
+
+Then finishing, views, ``SUPPLY PASS: 79874 shapes on 16 layers and 10
+macros as at the start`` and ``CLOCK WIRES PASS: 1662 clock nets with
+92367 segments and vias as at the start``. Step times: patch 15.6 minutes,
+guides 0.4, route 17.6, timing report 2.1, swaps 2.4, finishing 3.4, views
+4.0.
+
+E14: the ECO revision with its leaves kept
+------------------------------------------
+
+**A bridge to each new register.** The router does not route a net that
+has wires to a pin that they miss (E12), and a leaf routed anew loses most
+of its shapes. From commit bb2a6da the guides step keeps such a leaf's
+wires and joins each new register by a bridge: a clock net of its own from
+the new register's clock pin to the clock pin of the leaf's nearest old
+register, which the leaf's wire already reaches. The pins move before the
+incremental global route starts, since it takes the wires off a routed net
+whose pins change under it (E12). The router routes the bridge with the
+leaf held like every other clock net, and the route step then appends the
+bridge's wire to the leaf's, gives both pins back to the leaf, and stops
+(``FLW-0961``) unless the leaf has exactly its old shapes and the bridge's.
+A trial on E12's patched database routed both bridges clean; the router's
+check (``drt::check_drc``) read no violation within 3 um of either new
+register, and the extracted leaf had all 14 of its pins in one resistor
+network, joined through the old register's pin.
+
+**E14** (``make eco2 ROUTE_LOCK=/var/cache/drt.lock`` on E13, commit
+bb2a6da's flow; its plan ran again on the new start)::
+
+   ECO: u_regs.sample_missed$_SDFF_PN0_ clocked from clknet_leaf_66_mc_clk_regs, 3.3 um from its nearest sink
+   ECO: u_regs.missed_enable$_SDFFE_PN0P_ clocked from clknet_leaf_11_u_regs.reg_clk, 1.4 um from its nearest sink
+   ECO: clknet_leaf_66_mc_clk_regs_eco_bridge_0 joins u_regs.sample_missed$_SDFF_PN0_/CLK to
+        u_regs.noslot_count\[8\]$_SDFFE_PP0P_/CLK on clock leaf clknet_leaf_66_mc_clk_regs, 3.35 um apart
+   ECO: clknet_leaf_11_u_regs.reg_clk_eco_bridge_1 joins u_regs.missed_enable$_SDFFE_PN0P_/CLK to
+        u_regs.ring_wmark\[5\]$_SDFFE_PN0P_/CLK on clock leaf clknet_leaf_11_u_regs.reg_clk, 1.40 um apart
+   (passes: 1,439 / 211 / 96 / 33 / 33 / 0)
+   ECO: every held clock net kept its wires
+   ECO: clock leaf clknet_leaf_66_mc_clk_regs keeps its 63 shapes and gains 21 from u_regs.sample_missed$_SDFF_PN0_/CLK
+        to u_regs.noslot_count\[8\]$_SDFFE_PP0P_/CLK
+   ECO: clock leaf clknet_leaf_11_u_regs.reg_clk keeps its 57 shapes and gains 11 from u_regs.missed_enable$_SDFFE_PN0P_/CLK
+        to u_regs.ring_wmark\[5\]$_SDFFE_PN0P_/CLK
+
+The patch changed 3 start instances and removed 22; the timing step read
++3.5 ps and hold +4.5 ps after the route, and the threshold swaps (46
+cells) +10.1 ps, with 49 start instances changed. Then ``SUPPLY PASS``
+against E13 and::
+
+   ALLOWED clock net clknet_leaf_11_u_regs.reg_clk: keeps its 57 distinct shapes and gains 11 for the new pins
+           u_regs.missed_enable$_SDFFE_PN0P_/CLK
+   ALLOWED clock net clknet_leaf_66_mc_clk_regs: keeps its 63 distinct shapes and gains 21 for the new pins
+           u_regs.sample_missed$_SDFF_PN0_/CLK
+   CLOCK WIRES PASS: 1662 clock nets with 92367 segments and vias as at the start, 2 allowed nets with 32 shapes added
+
+So the clock nets that change in the ECO revision are exactly the two
+leaves that take its new registers, ``clknet_leaf_66_mc_clk_regs`` and
+``clknet_leaf_11_u_regs.reg_clk`` (``eco2_CLOCK_ALLOWED`` in
+``scripts/eco.mk``), and each only gains the wire to its new sink. Step
+times: patch 1.4 minutes, guides 0.3, route 18.1 (beside E13's sign-off
+run), swaps 2.0, finishing 3.4, views 4.0.
+
+Sign-off of E13 and E14
+-----------------------
+
+In R9's checkout (base unchanged, R10's), with ``SIGNOFF_CORES=6``:
+
+- ``make verdict-eco1 ECO_SIGNOFF_ARGS=--record`` at commit bb2a6da on E13:
+  ``SIGNOFF PASS trc_eco1: 29 passed; not applicable: antenna, rebuilt,
+  levels, faults, record`` (``routing`` 6 of 6 and ``drc`` 3 of 3 passed,
+  where E11 failed both), with its figures written to ``runs/signoff.csv``.
+- ``make verdict-eco2 ECO_SIGNOFF_ARGS=--record`` at commit b64a77f on E14:
+  ``SIGNOFF PASS trc_eco2: 29 passed; not applicable: antenna, rebuilt,
+  levels, faults, record``, with its figures written to
+  ``runs/signoff.csv``.
+- ``signoff run signoff/trc_eco1.toml --release`` on E13: ``SIGNOFF PASS
+  trc_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults``.
+- ``signoff run signoff/trc_eco2.toml --release`` on E14 and
+  ``signoff run signoff/trc.toml --release`` on the base (R9's build): see
+  "Release 1.1" below.
+
+The own checks (``make ecoN-checks-append`` after each run, the
+widened-patch case of the clock wire test at commit 089c87a): all pass on
+both revisions but ``clock-skew``, which is open in ``signoff/pending``,
+among them ``ecoN-clock-wires`` and ``test-ecoN-clock-wires``,
+``ecoN-supply`` and its test, scan shift through all nine chains, the
+four-state reset simulation and the abstract's M7 band. At commit b64a77f
+the widened-patch case of ``test-ecoN-clock-wires`` failed on both
+revisions, since its pattern read the net name's bracket escapes as
+brackets (the comparison itself had reported the widened patch); commit
+089c87a matches the name literally, and the test passed on both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (sign-off's, worst of both modes and three corners)
+     - E13 (ECO 1)
+     - E14 (ECO revision)
+     - E9 / E10 (release 1.0)
+   * - setup
+     - +1.2 ps (``func``, SS)
+     - +10.1 ps
+     - +10.2 / +10.1 ps
+   * - hold
+     - +4.4 ps (FF)
+     - +4.5 ps
+     - +4.3 / +4.3 ps
+   * - cells added, removed, resized, moved ([frozen])
+     - 1,060, 104, 400, 79
+     - 76, 22, 49, 0 (against E13)
+     - 994, 107, 397, 92 / 73, 22, 1, 1
+   * - start instances changed, by the stage's count
+     - 400 of 400
+     - 49 of 400
+     - 397 / 1
+   * - nets rerouted
+     - 2,429
+     - 372
+     - 3,089 / not read
+   * - placed cells in the final layout
+     - 57,693
+     - 57,747
+     - 57,624 / 57,675
+   * - cell area
+     - 8,345.6 um2
+     - 8,350.0 um2
+     - 8,342.9 / 8,347 um2
+   * - power on the workload at TT (estimate)
+     - 62.64 mW
+     - 62.64 mW
+     - 62.65 / 62.7 mW
+   * - port registers against the mean arrival (SS)
+     - 21.3 ps
+     - 21.3 ps
+     - 21.1 / 21.1 ps
+   * - clock-pin slew at TT
+     - 48.8 ps
+     - 48.8 ps
+     - 49.0 ps
+   * - grant-and-pop loop slack at SS (``make ecoN-loop-slack``)
+     - 5.6 ps
+     - 13.4 ps
+     - 17.1 / 17.0 ps
+   * - bench items
+     - 16 of 16 (among them ``counters,then=final_first``)
+     - 16 of 16 (among them ``regs,then=missed``)
+     - 16 of 16
+   * - coverage; mutants
+     - 792 of 792 lines, 288 of 289 branches; 30 of 30, 20 of 20
+     - 797 of 797 lines, 290 of 291 branches; 30 of 30, 20 of 20
+     - the same
+
+The move budget is spent to the last instance in ECO 1 by the stage's
+count (400 of 400: 337 changed by the patch, 18 of them given back their
+start threshold by the last step, which then swapped 81 more; 132 cells
+swapped to SLVT in all), and 79
+by sign-off's ``cells_moved``, which counts moved cells only. The loop's
+slack after ECO 1 is 5.6 ps at sign-off's slow corner (E9: 17.1 ps, E11:
+7.1 ps): positive, and not held to the base's 80 ps reserve, which ECO 1
+spends by design.
+
+The tree rule's spacing
+-----------------------
+
+The clock insertion of E13 stayed where E11's was (261.6 ps at TT against
+the base's 254.3) with every clock shape held, so the new wires' coupling
+was read directly. In the view SPEFs, ``clknet_0_mc_clk`` has 8.74 fF in
+the base and 10.73 fF in E13: its ground capacitance fell from 6.05 to 5.62
+fF and its coupling rose from 2.69 to 5.11 fF, the largest new terms from
+ECO 1's own nets (``eco1_net_1035`` 0.37 fF, ``eco1_net_384`` 0.24 fF and
+others of 0.1 to 0.3 fF); ``clknet_1_1__leaf_mc_clk`` gained 1.41 fF from
+``eco1_net_880`` alone.
+
+The tree builder gives the 197 trunk nets a rule of double spacing (36 nm
+on M2 and M3, 48 on M4 and M5, 64 on M6 and M7). Sign-off's routing check
+holds such nets to the technology's spacing only, so the new report
+``make ecoN-rule-spacing`` (``scripts/clock_rule_spacing.py``) measures the
+rule: the length over which another net's segment runs beside a ruled
+clock net's segment closer than the rule's spacing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - database
+     - parallel run inside the rule (um)
+   * - base (R9's final layout)
+     - 3.8 (all on M2)
+   * - E13 (ECO 1)
+     - 2,261.4 (M3 55.6, M4 344.4, M5 1,851.2, M6 1.7, M7 2.7)
+   * - E14 (ECO revision)
+     - 2,330.1
+   * - E15 (ECO 1 with the rule kept, below), after its route
+     - 6.8 (all on M2)
+
+The router keeps new wires at a routed net's non-default spacing but not at
+a special net's, and the held clock nets are special nets while it runs.
+So in E13 and E14 new wires run beside the trunks at the technology's
+spacing where the tree's own rule asks for twice that. The layout is clean
+by the technology's rules, which the sign-off deck checks, and the
+insertion (261.6 ps) is within the statement's 300 ps, but the trunks do
+not keep their rule against the ECO's wires, and that is what moves the
+insertion by 7.3 ps.
+
+E15: ECO 1 with the rule kept
+-----------------------------
+
+Commit 9ec2128 put a routing obstruction along both sides of each held
+segment of a ruled clock net on M3 to M7, as wide as the rule's spacing
+less the layer's (18 nm on M3, 24 on M4 and M5, 32 on M6 and M7, each the
+layer's minimum width, so that no wide-metal spacing applies), for the
+router's run only: 4,246 strips on ECO 1. ``make eco1`` in a copy of R9's
+checkout with E13's build folder, ``ROUTE_LOCK`` held:
+
+- the patch ran again (the held-wire procedures had moved to a file of
+  their own), with E13's result;
+- the route held all 1,662 clock nets and ended clean after 13 passes
+  (10,590 / 2,057 / 1,473 / 347 / 117 / 65 / 45 / 25 / 21 / 10 / 3 / 3 / 0,
+  24.6 minutes beside two sign-off runs);
+- parallel run inside the rule: 6.8 um, all on M2, against the base's 3.8;
+- timing after the route -48.2 ps (TNS -1,895.3 ps), hold +6.4 ps (E13:
+  -47.9 and +4.4); the threshold swaps ended at **-2.3 ps** with the move
+  budget spent (89 passes, 36 endpoints within 10 ps with nothing left to
+  swap, 400 of 400), where E13's reached +1.2 ps;
+- ``make clock-skew`` on its views: insertion 346.9 / 256.5 / 208.3 ps at
+  SS / TT / FF and spread over all sinks 56.7 / 36.9 / 33.6 ps, that is
+  within 1.2, 2.2 and 0.5 ps of the base's insertion and 1.1, 2.0 and 0.1
+  ps of its spread.
+
+So keeping the rule brings the clock back to the base's within two
+picoseconds, as the wires alone did not, but ECO 1 then misses setup by 2.3
+ps with no start instance left to change. E15 was not signed off, and
+commit 39e46f2 takes the obstructions out again, so that the flow on
+``main`` is the one that built E13 and E14. With the rule kept, the next
+lever is the one that E9's record names: a smaller patch, which leaves
+budget to the swaps.
+
+Clock figures
+-------------
+
+``make clock-skew`` on each revision's view SPEF (``make ecoN-checks``),
+against the base's figures of R7 (equal in R9):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, SS / TT / FF (ps)
+     - base (R7)
+     - E9 (1.0, wires moved)
+     - E13 (ECO 1)
+     - E14 (ECO revision)
+     - E15 (ECO 1, rule kept; not signed off)
+   * - insertion (latest sink)
+     - 345.7 / 254.3 / 207.8
+     - 351.7 / 262.2 / 212.6
+     - 350.9 / 261.6 / 212.1
+     - 351.2 / 261.8 / 212.3
+     - 346.9 / 256.5 / 208.3
+   * - spread over all sinks
+     - 55.6 / 34.9 / 33.5
+     - 60.4 / 41.9 / 37.4
+     - 60.4 / 41.8 / 36.8
+     - 60.6 / 42.0 / 37.0
+     - 56.7 / 36.9 / 33.6
+   * - skew within the ungated branch
+     - 42.5 / 30.9 / 31.7
+     - 42.7 / 31.8 / 32.5
+     - 42.7 / 31.3 / 32.0
+     - 43.1 / 31.4 / 31.3
+     - 42.7 / 31.3 / 32.0
+
+With every clock shape held (E13, E14), the insertion at TT is 7.3 and 7.5
+ps above the base's and the spread 6.9 and 7.1 ps wider, not the
+picosecond or two that held wires were expected to give: the cause is the
+coupling of new wires inside the trunks' rule, above. E15 shows the
+figures that keeping the rule gives.
+
+Release 1.1
+-----------
+
+What release 1.1 is made of:
+
+- **Base**: reused, R9's build (commit 9d9b077's base inputs), signed off in
+  R10 at 7c85a01. No base input has changed since (the Makefile's
+  only change, commit e9fe731, is how a stamp file is written), and
+  ``signoff run signoff/trc.toml --release`` ran again on it (below).
+- **ECO 1**: rebuilt from the patch on (E13, flow of bb2a6da); its
+  synthesis and plan were reused from E9 (their inputs unchanged).
+- **ECO revision**: rebuilt from synthesis on E13 (E14, flow of bb2a6da
+  and the test of b64a77f).
+- The views of both revisions (``make eco1-views``, ``make eco2-views``)
+  were rebuilt with them.
+- ``runs/signoff.csv``: the rows of ``trc_eco1`` and ``trc_eco2`` renewed
+  by the two ``--record`` runs; the base's rows are R7's.
+
+The release runs, in R9's checkout on what E13 and E14 built, at commit
+089c87a (whose flow and configuration files are those of the release
+commit)::
+
+   signoff run signoff/trc.toml --release        SIGNOFF PASS trc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   signoff run signoff/trc_eco1.toml --release   SIGNOFF PASS trc_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   signoff run signoff/trc_eco2.toml --release   SIGNOFF PASS trc_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+So each of the three is **SIGNOFF PASS, with the own clock-skew check
+open**, and ``signoff run --release`` passes on each. The ECO revisions keep
+every segment, via and patch of all 1,662 clock nets, but for the two
+leaves that gain the wire to ECO 2's new registers.
+
+Not done in this record: a clean build of release 1.1 from an empty build
+folder (the base was reused, as above); E15's rule kept within the move
+budget; the patch's size; the clock skew within the ungated branch, which
+stays open.
