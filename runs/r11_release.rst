@@ -800,7 +800,11 @@ checkout with E13's build folder, ``ROUTE_LOCK`` held:
 
 So keeping the rule brings the clock back to the base's within two
 picoseconds, as the wires alone did not, but ECO 1 then misses setup by 2.3
-ps with no start instance left to change. E15 was not signed off, and
+ps with no start instance left to change. A timing round on E15
+(``ECO_TIMING_ROUNDS=1``: the 56,306 unchanged start instances held, the
+337 changed ones and the new cells free) was started next; its repair had
+not ended after 80 minutes and was stopped, so its result is not known.
+E15 was not signed off, and
 commit 39e46f2 takes the obstructions out again, so that the flow on
 ``main`` is the one that built E13 and E14. With the rule kept, the next
 lever is the one that E9's record names: a smaller patch, which leaves
