@@ -1,12 +1,9 @@
-# CLOCK TREE RULE SPACING (a report)
-# The tree builder gives the clock trunks a non-default rule of double spacing. The sign-off routing check holds such
-# nets to the technology's spacing only, so this report measures the rule itself: for every segment of a clock net
-# with a rule, on M2 to M7, the length over which a segment of another net runs beside it closer than the rule's
-# spacing on that layer. Segments are read as drawn (dbWirePathItr, with their extensions); vias and patches are
-# not counted. Run under openroad -python with TRC_ODB naming the database; it prints one FIGURE line per layer and
-# one for the total, in um, and the five nets with the longest runs. A missing database, or one without ruled
-# clock nets, stops it.
+# CLOCK TREE RULE SPACING
+# The tree builder gives the clock trunks a non-default rule of double spacing, but the sign-off routing check holds
+# them to the technology's spacing only. Other nets' parallel run inside the rule's spacing is measured here from
+# the segments as drawn (dbWirePathItr, with their extensions). Vias and patches are not counted.
 import collections
+import math
 import os
 import sys
 
@@ -20,6 +17,17 @@ def fail(message):
     print(f"RULE SPACING FAIL: {message}")
     sys.exit(1)
 
+
+# An empty or unreadable limit fails, so that a check with its setting lost never passes.
+limit_text = os.environ.get("TRC_RULE_SPACING_LIMIT_UM")
+limit = None
+if limit_text is not None:
+    try:
+        limit = float(limit_text)
+    except ValueError:
+        limit = math.nan
+    if not math.isfinite(limit) or limit < 0:
+        fail(f"TRC_RULE_SPACING_LIMIT_UM is not a length in um ({limit_text!r})")
 
 path = os.environ.get("TRC_ODB", "")
 if not os.path.exists(path):
@@ -94,6 +102,13 @@ for layer in LAYERS:
 print(f"ruled clock nets: {len(ruled)}")
 for layer in LAYERS:
     print(f"FIGURE rule_spacing_run_um_{layer} {total[layer] / units:.1f}")
-print(f"FIGURE rule_spacing_run_um {sum(total.values()) / units:.1f}")
+total_um = round(sum(total.values()) / units, 1)
+print(f"FIGURE rule_spacing_run_um {total_um:.1f}")
 for name, run in by_net.most_common(5):
     print(f"  {name}: {run / units:.1f} um")
+
+# LIMIT
+if limit is not None:
+    if total_um > limit:
+        fail(f"{total_um:.1f} um inside the rule, over the limit of {limit:g} um")
+    print(f"RULE SPACING PASS: {total_um:.1f} um inside the rule, limit {limit:g} um")

@@ -45,6 +45,8 @@ ECO_MOVE_BUDGET = 400
 # Results folder of the base build that eco1 starts from
 ECO_BASE ?= $(RESULTS)
 ECO_SIGNOFF_ARGS ?=
+# Parallel run in um that other nets may have inside the clock trunks' rule spacing, a provisional value
+ECO_RULE_SPACING_LIMIT ?= 10
 # The timing check repairs what misses and routes again. At 0 it only reports.
 ECO_TIMING_REPAIR ?= 1
 # Rounds of repair and route after the patch's route. ECO 1's second repair of E9 (sizing the patch's cells)
@@ -93,7 +95,7 @@ $(1)_TIMED = mkdir -p $$($(1)_TIMES); step() { name=$$$$1; shift; \
 	echo "$$$$name: $$$$(cat $$($(1)_TIMES)/$$$$name.new)" > $$($(1)_TIMES)/$$$$name; rm $$($(1)_TIMES)/$$$$name.new; }; step
 
 .PHONY: $(1) signoff-all-$(1) $(1)-checks-append $(1)-synth $(1)-plan $(1)-patch $(1)-route $(1)-timing $(1)-final $(1)-views $(1)-supply test-$(1)-supply \
-	$(1)-clock-wires test-$(1)-clock-wires $(1)-rule-spacing \
+	$(1)-clock-wires test-$(1)-clock-wires $(1)-rule-spacing test-$(1)-rule-spacing \
 	$(1)-checks $(1)-loop-slack test-$(1)-reset-xcheck signoff-$(1)
 
 # Synthesis of the patched sources with the base's settings, so that registers keep their names.
@@ -293,16 +295,47 @@ test-$(1)-clock-wires: $$($(1)_RESULTS)/6_final.gds
 	@echo "CLOCK WIRES TEST PASS: the comparison fails on a moved clock segment and on a widened patch, and passes a wire\
 		with a patch written again unchanged"
 
-# CLOCK TREE RULE SPACING (a report)
-# How far other nets run beside the ruled clock nets inside the tree rule's spacing, at the start and in the
-# revision (scripts/clock_rule_spacing.py). The sign-off routing check holds those nets to the technology's spacing.
+# CLOCK TREE RULE SPACING
+# How far other nets run beside the ruled clock nets inside the tree rule's spacing (scripts/clock_rule_spacing.py).
+# The sign-off routing check holds those nets to the technology's spacing only. The revision is held to
+# ECO_RULE_SPACING_LIMIT, and its start is measured beside it as a figure.
+$(1)_RULE_SPACING = openroad -python -no_init -no_splash -exit scripts/clock_rule_spacing.py
 $(1)-rule-spacing: $$($(1)_RESULTS)/6_final.gds
 	@mkdir -p build/$(1)/checks/rule_spacing
-	TRC_ODB=$(2)/6_final.odb openroad -python -no_init -no_splash -exit scripts/clock_rule_spacing.py \
+	TRC_ODB=$(2)/6_final.odb $$($(1)_RULE_SPACING) \
 		> build/$(1)/checks/rule_spacing/start.log 2>&1 || { cat build/$(1)/checks/rule_spacing/start.log; exit 1; }
-	TRC_ODB=$$($(1)_RESULTS)/6_final.odb openroad -python -no_init -no_splash -exit scripts/clock_rule_spacing.py \
-		> build/$(1)/checks/rule_spacing/final.log 2>&1 || { cat build/$(1)/checks/rule_spacing/final.log; exit 1; }
-	@for log in start final; do echo "$$$$log:"; grep -E '^(FIGURE|  )' build/$(1)/checks/rule_spacing/$$$$log.log; done
+	@TRC_ODB=$$($(1)_RESULTS)/6_final.odb TRC_RULE_SPACING_LIMIT_UM=$$(ECO_RULE_SPACING_LIMIT) $$($(1)_RULE_SPACING) \
+		> build/$(1)/checks/rule_spacing/final.log 2>&1; status=$$$$?; \
+	for log in start final; do echo "$$$$log:"; grep -E '^(FIGURE|  )' build/$(1)/checks/rule_spacing/$$$$log.log; done; \
+	grep -E '^RULE SPACING (PASS|FAIL)' build/$(1)/checks/rule_spacing/final.log || \
+		tail -20 build/$(1)/checks/rule_spacing/final.log; \
+	[ $$$$status -eq 0 ] && grep -qE '^RULE SPACING PASS' build/$(1)/checks/rule_spacing/final.log
+
+# The check must fail on the revision's database with a wire of a new net drawn beside a ruled clock segment at
+# the technology's spacing, and the wire must add most of its length to the revision's figure, since the
+# revision's own figure can already be over the limit.
+test-$(1)-rule-spacing: $$($(1)_RESULTS)/6_final.gds
+	@mkdir -p $$($(1)_WORK)/cases
+	rm -f $$($(1)_WORK)/cases/ruled_neighbour.odb
+	TRC_ODB=$$($(1)_RESULTS)/6_final.odb TRC_BAD_ODB=$$($(1)_WORK)/cases/ruled_neighbour.odb \
+		openroad -python -no_init -no_splash -exit tests/cases/ruled_neighbour.py | \
+		tee $$($(1)_WORK)/cases/ruled_neighbour_plant.log
+	grep -qE '^Wire planted: M[0-9] [0-9.]+ um beside ' $$($(1)_WORK)/cases/ruled_neighbour_plant.log
+	TRC_ODB=$$($(1)_RESULTS)/6_final.odb $$($(1)_RULE_SPACING) \
+		> $$($(1)_WORK)/cases/rule_spacing_unplanted.log 2>&1 || { cat $$($(1)_WORK)/cases/rule_spacing_unplanted.log; exit 1; }
+	@if TRC_ODB=$$($(1)_WORK)/cases/ruled_neighbour.odb TRC_RULE_SPACING_LIMIT_UM=$$(ECO_RULE_SPACING_LIMIT) \
+		$$($(1)_RULE_SPACING) > $$($(1)_WORK)/cases/ruled_neighbour.log 2>&1; then \
+		echo "The check passed a wire planted inside the rule"; exit 1; fi
+	grep -E '^RULE SPACING FAIL: [0-9.]+ um inside the rule, over the limit of ' $$($(1)_WORK)/cases/ruled_neighbour.log
+	@planted=$$$$(sed -n 's/^Wire planted: M[0-9] \([0-9.]*\) um beside .*/\1/p' \
+		$$($(1)_WORK)/cases/ruled_neighbour_plant.log); \
+	before=$$$$(sed -n 's/^FIGURE rule_spacing_run_um \([0-9.]*\)$$$$/\1/p' $$($(1)_WORK)/cases/rule_spacing_unplanted.log); \
+	after=$$$$(sed -n 's/^FIGURE rule_spacing_run_um \([0-9.]*\)$$$$/\1/p' $$($(1)_WORK)/cases/ruled_neighbour.log); \
+	[ -n "$$$$before" ] && [ -n "$$$$after" ] || { echo "No total in the measurements"; exit 1; }; \
+	echo "Planted $$$$planted um: $$$$before um before, $$$$after um after"; \
+	awk -v planted=$$$$planted -v before=$$$$before -v after=$$$$after \
+		'BEGIN { exit !(after - before >= 0.9 * planted) }' || { echo "The check counted less than 90% of the planted wire"; exit 1; }
+	@echo "RULE SPACING TEST PASS: the check fails on a wire planted inside the rule and counts its length"
 
 # RESET X CHECK
 # The check must fail on a copy of the revision's sources in which irq_ring has lost its reset.
@@ -330,7 +363,7 @@ $(1)_CHECK_ARGS = CHECKS_DIR=build/$(1)/checks ODB=$$($(1)_RESULTS)/6_final.odb 
 	SPEF_DIR=build/$(1)/views VIEWS_DIR=build/$(1)/views VIEWS_RESULTS=$$($(1)_RESULTS) CHECKS_RTL="$$($(1)_RTL)"
 $(1)_OWN_CHECKS = layout-figures test-layout-figures clock-skew test-clock-skew $(1)-loop-slack test-loop-slack \
 	scan-shift test-scan-shift reset-xcheck test-$(1)-reset-xcheck test-views-lef $(1)-supply test-$(1)-supply \
-	$(1)-clock-wires test-$(1)-clock-wires
+	$(1)-clock-wires test-$(1)-clock-wires $(1)-rule-spacing test-$(1)-rule-spacing
 
 # GRANT-AND-POP LOOP
 # ECO 1 spends the loop's reserve, so on a revision the loop slack is a figure and not held to the reserve. The

@@ -51,7 +51,8 @@ proc detailed_route {args} {
 # The router no longer reads the 630 violations that it read on the base's routed block between the kept
 # clock wires and the M1 and M2 rails (runs/r10_release.rst): both are fixed shapes, which it does not check
 # against each other. Those places meet the technology's spacing, which the sign-off deck checks, but not the
-# rule's double spacing (runs/r11_release.rst).
+# rule's double spacing. Since a held net is special, the router keeps new wires only the technology's spacing from
+# it, so obstruction strips along its ruled segments on M3 to M7 keep the rule's spacing (runs/r11_release.rst).
 source flow/lib/eco_clock.tcl
 set held {}
 foreach net [$block getNets] {

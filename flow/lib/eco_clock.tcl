@@ -184,17 +184,56 @@ proc trc_hold_wire {net} {
       odb::dbSBox_create $swire [$tech findLayer $name] $x0 $y0 $x1 $y1 COREWIRE
     }
   }
+  set halo [trc_rule_halo $net]
   set wire [$net getWire]
   $wire detach
   set iterms [$net getITerms]
   foreach iterm $iterms {
     $iterm disconnect
   }
-  set ::trc_held([$net getName]) [list $wire $iterms $guides]
+  set ::trc_held([$net getName]) [list $wire $iterms $guides $halo]
   $net setSpecial
 }
+
+# THE TREE'S SPACING RULE AROUND HELD WIRES
+# The router keeps new wires at a routed net's non-default spacing but not at a special net's. In E13 other nets ran
+# 2,261 um beside the ruled clock nets inside the rule's double spacing, against 3.8 um in the base, and the insertion
+# at TT rose by 7.3 ps. So each segment of a held net with a rule, on M3 to M7, gets a routing obstruction along both
+# sides for the router's run, as wide as the rule's spacing less the layer's: the router keeps the layer's spacing
+# from the strip's far edge, and so the rule's from the segment. The strips come out as wide as the layer's minimum
+# width, so no wide-metal spacing applies to them. M1 and M2 are left out, where the pins and rails lie.
+proc trc_rule_halo {net} {
+  set rule [$net getNonDefaultRule]
+  if {$rule eq "NULL"} { return {} }
+  set block [$net getBlock]
+  set tech [[$block getDb] getTech]
+  set strips {}
+  foreach shape [trc_wire_shapes $net] {
+    if {[lindex $shape 0] in {via patch}} continue
+    lassign $shape name x0 y0 x1 y1
+    if {$name ni {M3 M4 M5 M6 M7}} continue
+    set layer [$tech findLayer $name]
+    set layer_rule [$rule getLayerRule $layer]
+    if {$layer_rule eq "NULL"} continue
+    set gap [expr {[$layer_rule getSpacing] - [$layer getSpacing]}]
+    if {$gap <= 0} continue
+    if {$x1 - $x0 >= $y1 - $y0} {
+      set boxes [list [list $x0 [expr {$y0 - $gap}] $x1 $y0] [list $x0 $y1 $x1 [expr {$y1 + $gap}]]]
+    } else {
+      set boxes [list [list [expr {$x0 - $gap}] $y0 $x0 $y1] [list $x1 $y0 [expr {$x1 + $gap}] $y1]]
+    }
+    foreach box $boxes {
+      lappend strips [odb::dbObstruction_create $block $layer {*}$box]
+    }
+  }
+  return $strips
+}
+
 proc trc_release_wire {net} {
-  lassign $::trc_held([$net getName]) wire iterms guides
+  lassign $::trc_held([$net getName]) wire iterms guides halo
+  foreach strip $halo {
+    odb::dbObstruction_destroy $strip
+  }
   $net clearSpecial
   foreach swire [$net getSWires] {
     odb::dbSWire_destroy $swire
