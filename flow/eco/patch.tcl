@@ -385,6 +385,20 @@ puts "ECO: [llength $register_cells] register and clock gate cells kept out of t
 set before [trc_cell_places]
 set delay_cells [get_lib_cells */HB*]
 set_dont_use $delay_cells
+
+# NEW CELLS FIRST
+# The setup repair is run twice: with every instance of the start untouchable, so that it sizes and buffers the new
+# logic, and then with all free for what is left. In one run on all cells, the 631 cells of the joint synthesis
+# (E16) had the repair change 494 instances of the start, most by threshold swaps, over the move budget of 400.
+foreach inst $locked {
+  $inst setDoNotTouch 1
+}
+repair_design -verbose
+repair_timing -setup -setup_margin $::env(TRC_ECO_SETUP_MARGIN) -repair_tns 100
+report_slack "after the repair of the new cells"
+foreach inst $locked {
+  $inst setDoNotTouch 0
+}
 repair_design -verbose
 repair_timing -setup -setup_margin $::env(TRC_ECO_SETUP_MARGIN) -repair_tns 100
 unset_dont_use $delay_cells
