@@ -392,8 +392,9 @@ repair_design -verbose
 # The setup repair is run twice: first with the instances of the start untouchable but those on a new or changed net,
 # so that it sizes and buffers the new logic where it meets the start, and then with all free for what is left. In
 # one run on all cells, the 631 cells of the joint synthesis (E16) had the repair change 494 instances of the start,
-# most by threshold swaps, over the move budget of 400. The start's cells on the new nets stay free, since a buffer in
-# front of an untouchable load stops the repair (RSZ-3006).
+# most by threshold swaps, over the move budget of 400. The start's cells on the new nets stay free, and the first
+# repair only sizes and swaps, since a buffer in front of an untouchable load stops the repair (RSZ-3006), and so
+# does a pin taken off an untouchable net (ODB-0372).
 set edge [dict create]
 foreach name [dict keys $touched] {
   set net [$block findNet $name]
@@ -403,19 +404,14 @@ foreach name [dict keys $touched] {
   }
 }
 set untouchable [lmap inst $locked { if {[dict exists $edge [$inst getName]]} continue; set inst }]
-set untouchable_nets [lmap net [$block getNets] {
-  if {[$net isSpecial] || [$net isDoNotTouch] || [dict exists $touched [$net getName]]} continue
-  set net
-}]
-puts "ECO: [llength $untouchable] instances and [llength $untouchable_nets] nets of the start untouchable in the\
-  first setup repair"
-foreach object [concat $untouchable $untouchable_nets] {
-  $object setDoNotTouch 1
+puts "ECO: [llength $untouchable] instances of the start untouchable in the first setup repair"
+foreach inst $untouchable {
+  $inst setDoNotTouch 1
 }
-repair_timing -setup -setup_margin $::env(TRC_ECO_SETUP_MARGIN) -repair_tns 100
+repair_timing -setup -setup_margin $::env(TRC_ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffering -skip_gate_cloning
 report_slack "after the repair of the new cells"
-foreach object [concat $untouchable $untouchable_nets] {
-  $object setDoNotTouch 0
+foreach inst $untouchable {
+  $inst setDoNotTouch 0
 }
 repair_timing -setup -setup_margin $::env(TRC_ECO_SETUP_MARGIN) -repair_tns 100
 unset_dont_use $delay_cells
