@@ -45,8 +45,12 @@ ECO_MOVE_BUDGET = 400
 # Results folder of the base build that eco1 starts from
 ECO_BASE ?= $(RESULTS)
 ECO_SIGNOFF_ARGS ?=
-# Parallel run in um that other nets may have inside the clock trunks' rule spacing, a provisional value
-ECO_RULE_SPACING_LIMIT ?= 10
+# Parallel run in um that other nets may have inside the clock trunks' rule spacing. The base has 3.8 um, all on
+# M2, where the trunks reach their sinks among the cells' pins and the rails. The route keeps new wires out of the
+# rule on M3 to M7 (flow/lib/eco_clock.tcl) but not on M2, where new cells' pins are reached: 6.8 um with 842 new
+# cells (E15) and 5.2 um with 631 (E17). The limit allows the base's figure and about twice that growth, so that one
+# new wire along a trunk above M2 fails it.
+ECO_RULE_SPACING_LIMIT = 10
 # The timing check repairs what misses and routes again. At 0 it only reports.
 ECO_TIMING_REPAIR ?= 1
 # Rounds of repair and route after the patch's route. ECO 1's second repair of E9 (sizing the patch's cells)
@@ -59,10 +63,12 @@ ECO_TIMING_ROUNDS = 0
 ECO_TIMING_SETUP_MARGIN = 15
 # Threshold swaps after the last route (flow/eco/swap.tcl): setup slack in ps up to which a path's cells are
 # swapped to SLVT; hold slack in ps under which a cell is not; setup slack in ps above which a start instance that
-# the patch only swapped gets its start flavour back.
+# the patch only swapped gets its start flavour back. The patch swaps on estimated wires, and with the trunks' rule
+# kept (E17) 235 of its 333 changes were swaps; given back above 60 ps, 14 came back and the swaps ended at -5.3 ps
+# with the budget spent, and above 20 ps, 82 came back and they ended at +1.5 ps.
 ECO_SWAP_MARGIN = 10
 ECO_SWAP_HOLD_GUARD = 15
-ECO_REVERT_SLACK = 60
+ECO_REVERT_SLACK = 20
 # The patch's repair estimates the nets that it opens at this multiple of the platform's wire resistance and
 # capacitance, since they are routed around the old wires (see flow/eco/wires.tcl). It is kept out of the flow's
 # settings, whose ECO section the base's repair stage reads too.

@@ -54,5 +54,5 @@ exec $::env(PYTHON_EXE) flow/eco/cones.py --prefix $::env(TRC_ECO_NAME) \
   --start-synth $start/1_2_yosys.v --start-rtlil $start/1_1_yosys_canonicalize.rtlil \
   --synth $::env(RESULTS_DIR)/1_2_yosys.v --rtlil $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil \
   --database $dump_file --liberty {*}$::env(LIB_FILES) --dont-use {*}$::env(TRC_SYNTH_DONT_USE) \
-  --synth-args $synth_args --abc-script $::env(SCRIPTS_DIR)/abc_speed.script --plan $plan_file --work $::env(OBJECTS_DIR)/5_5_eco_cones >@ stdout 2>@ stderr
+  --synth-args $synth_args --plan $plan_file --work $::env(OBJECTS_DIR)/5_5_eco_cones >@ stdout 2>@ stderr
 
