@@ -283,27 +283,24 @@ Notes for the chip's timing:
 Status
 ======
 
-Both revisions are signed off at release 1.1: the sign-off command passes
-every check on the base's layout (run R7, again in R10 and R12) and on the
-ECO revision's (run E14, R12), with the project's clock-skew check open for
-both. The ECO revision of release 1.1 keeps the base's clock tree cells,
+Both revisions are signed off at release 1.2: the sign-off command passes
+every check on the base's layout (run R7, again in R10, R12 and R13) and on
+the ECO revision's (run E20, R13), with the project's clock-skew check open
+for both. The ECO revision of release 1.2 keeps the base's clock tree cells,
 places, sinks and wires: every segment, via and patch of the 1,662 clock
 nets, but for the two leaves that gain the wire to the new registers
-(``clknet_leaf_66_mc_clk_regs`` and ``clknet_leaf_11_u_regs.reg_clk``).
-Release 1.0 (commit 7c85a01) moved 61 clock nets' wires. The clock skew within one branch (the ungated
-registers with the SRAM clock pins) is 12.5 ps over the plan's 30 ps target
-at SS in the base and 13.1 ps in the ECO revision, which the chip
-does not see at the ports: the port registers lie within 17.4 ps (base) and
-21.3 ps (ECO revision) of their mean arrival against 50 ps. Insertion delay
-at TT is 254.3 ps in the base and 261.8 ps in the ECO revision, against
-300 ps; the chip's tree must allow for the revision that it carries. The
-7.5 ps come from the coupling of the ECO's new wires beside the unchanged
-clock trunks, which the router keeps at the technology's spacing and not at
-the trunks' double spacing. The
+(``clknet_leaf_66_mc_clk_regs`` and ``clknet_leaf_11_u_regs.reg_clk``), and
+the ECO's new wires keep the trunks' double-spacing rule. The clock skew
+within one branch (the ungated registers with the SRAM clock pins) is 12.5
+ps over the plan's 30 ps target at SS in the base and 12.4 ps in the ECO
+revision, which the chip does not see at the ports: the port registers lie
+within 17.4 ps (base) and 18.4 ps (ECO revision) of their mean arrival
+against 50 ps. Insertion delay at TT is 254.3 ps in the base and 255.9 ps
+in the ECO revision, against 300 ps. The
 static drop is 2.89% of the supply in both, with the M9 pins as the only
 sources (an estimate, since the SRAMs' power comes from their typical
 views), and the chip's grid adds its own drop above those pins.
 
-The ECO revision's setup slack inside the block is +10.1 ps and its hold
-slack +4.5 ps at sign-off (the base: +6.2 and +8.9 ps), so the ECO
+The ECO revision's setup slack inside the block is +10.2 ps and its hold
+slack +7.2 ps at sign-off (the base: +6.2 and +8.9 ps), so the ECO
 revision leaves less hold margin to a chip that times it flat.

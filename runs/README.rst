@@ -383,6 +383,78 @@ their typical-only views and is an estimate.
      - 0 (sign-off)
      - 8,246 / 8,346 / 8,350
      - R11: release 1.1
+   * - E16
+     - 12
+     - ECO 1 on R9's database with the new logic alone (631 cells, flow of ba87369); the patch stopped on the move budget (FLW-0947)
+     - 53,277 (E9's synthesis)
+     - 631 added, 494 start instances changed by the patch's repair
+     - +3.1 (patch, estimated)
+     - 0
+     - +10.0 (patch, estimated)
+     - not reached
+     - not reached
+     - not read
+     - R13: E16
+   * - E17
+     - 12
+     - ECO 1 as E16 with the new cells repaired first and the trunks' rule kept (flow of 6f71c3b), to GDS and views; setup missed, not signed off
+     - 53,277
+     - 631 added, 333 start instances changed by the patch, 400 of 400 after the swaps (stage's count)
+     - -5.3 (stage, after the threshold swaps; -34.3 after the route)
+     - -39.9 (stage)
+     - +7.0 (stage)
+     - 0
+     - router 0
+     - not read
+     - R13: E17
+   * - E18
+     - 12
+     - ECO 1 as E17 with the new logic mapped by the flow's speed script (689 cells, flow of a014765); route stopped at one short in pass 21
+     - 53,277
+     - 689 added, 367 start instances changed by the patch
+     - +3.0 (patch, estimated)
+     - 0
+     - +10.0 (patch, estimated)
+     - 0
+     - router 1 (short with a held clock via)
+     - not read
+     - R13: E18
+   * - E19
+     - 12
+     - ECO 1: E17's patch and route with thresholds given back above 20 ps (flow of 789ee95), to GDS and views; ``make verdict-eco1`` with ``--record`` and ``--release``: SIGNOFF PASS, own checks pass but clock-skew
+     - 53,277
+     - 775 added, 108 removed, 400 of 400 start instances changed (stage's count); 84 moved (sign-off)
+     - +1.5 (sign-off)
+     - 0
+     - +7.0 (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 8,316
+     - R13: E19
+   * - E20
+     - 12
+     - ECO 2 on E19 (flow of 789ee95), to GDS and views; ``make verdict-eco2`` with ``--record`` and ``--release``: SIGNOFF PASS, own checks pass but clock-skew
+     - 53,373
+     - 55 added by the patch, 22 removed, 240 of 400 start instances changed (stage's count); 1 moved (sign-off)
+     - +10.2 (sign-off)
+     - 0
+     - +7.2 (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 8,319
+     - R13: E20
+   * - R13
+     - 12
+     - ``signoff run --release`` on the base (R9's build) at ba87369, whose base files and configuration are those of 789ee95, and on E19 and E20 at 789ee95: SIGNOFF PASS on all three; release 1.2
+     - 52,947 / 53,277 / 53,373
+     - as in R9, E19 and E20
+     - +6.2 / +1.5 / +10.2 (sign-off)
+     - 0
+     - +8.9 / +7.0 / +7.2 (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 8,246 / 8,316 / 8,319
+     - R13: release 1.2
 
 P2 and P3 were placed by the flow as it stood just before commit 7cef093.
 P4 is the same flow as committed there, rebuilt from a clean checkout by the
@@ -401,7 +473,7 @@ test.
 ``runs/signoff.csv`` holds the main sign-off figures that the ``record``
 check compares each run with. It is written by ``signoff run
 signoff/trc.toml --record``, here by a recording run on R7's build for the base
-and by the recording runs of E13 and E14 for the two ECO configurations, and
+and by the recording runs of E19 and E20 for the two ECO configurations, and
 is renewed the same way after a change that moves the figures.
 
 ``runs/r3_loop_analysis.rst`` follows the grant-and-pop loop from P4 and R2
