@@ -62,7 +62,7 @@ $(STAMPS)/route: $(RESULTS)/4_cts.odb FORCE
 	$(call stamp,$@,$< $(RESULTS)/4_cts.sdc flow/trc/route.tcl,SOURCES LIBRARIES PARASITICS ROUTING,$(DONT_USE_HOLD) $(ROUTE_CORES))
 
 $(STAMPS)/eco: $(RESULTS)/5_3_fillcell.odb FORCE
-	$(call stamp,$@,$< $(RESULTS)/5_1_grt.sdc flow/lib/eco_extract.tcl flow/lib/eco_timing.tcl flow/lib/detailed_route.tcl flow/lib/eco_cells.tcl constraints/*.sdc,SOURCES LIBRARIES PARASITICS ECO,$(DONT_USE_HOLD) $(ROUTE_CORES))
+	$(call stamp,$@,$< $(RESULTS)/5_1_grt.sdc flow/lib/eco_extract.tcl flow/lib/eco_timing.tcl flow/lib/detailed_route.tcl flow/lib/eco_cells.tcl flow/lib/eco_clock.tcl constraints/*.sdc,SOURCES LIBRARIES PARASITICS ECO,$(DONT_USE_HOLD) $(ROUTE_CORES))
 
 $(STAMPS)/final: $(RESULTS)/5_route.odb FORCE
 	$(call stamp,$@,$< $(RESULTS)/5_route.sdc flow/lib/layer_rc.tcl,SOURCES LIBRARIES PARASITICS FINISHING,$(DONT_USE_HOLD))

@@ -139,7 +139,7 @@ module trc_cause_count
     end
   end
 
-  // ASSERTIONS
-  assert property (@(posedge clk) disable iff (rst) snap_sel <= 5'(NUM_COUNTERS + NUM_RINGS));
+  // The select is checked in the register block, in the cycle in which the
+  // snapshot read uses it.
 
 endmodule

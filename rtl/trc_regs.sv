@@ -554,5 +554,8 @@ module trc_regs
   assert property (@(posedge clk) disable iff (rst) !(access_valid && (exec || snap_wait || snap_ready || ring_wait || hist_wait)));
   assert property (@(posedge clk) disable iff (rst) (ring_rd_done & (ring_rd_done - 1'b1)) == '0);
   assert property (@(posedge clk) disable iff (rst) !(hist_rd_done && hist_wr_done));
+  // The snapshot select is loaded with every access and not reset, so it is
+  // checked only in the cycle in which the snapshot read uses it.
+  assert property (@(posedge clk) disable iff (rst) !snap_wait || snap_sel <= 5'(2 * NUM_CAUSES + NUM_RINGS));
 
 endmodule

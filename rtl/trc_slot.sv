@@ -363,11 +363,17 @@ module trc_slot
 
   // LOSSES
   // A record popped in the cycle of a flush reached its ring. It is counted
-  // in lost_flushed with the rest and taken off again by lost_popped. Every slot that
-  // a flush frees flags its next record, even when nothing was removed.
+  // in lost_flushed with the rest and taken off again by lost_popped. A flush
+  // flags the slot's next record when it ends a request that is still tracked,
+  // drops a FINAL still to be written or removes a record that the pop leaves.
+  // As for the level, the pop only selects between two values ready without it.
   logic [2:0] held;
+  logic       loss_kept;   // the flag's next state if the pop takes the head
+  logic       loss_head;   // the flag's next state if the head stays
 
   assign held = 3'(filled[0]) + 3'(filled[1]) + 3'(filled[2]) + 3'(filled[3]) + 3'(final_next);
+  assign loss_kept = drop0 | drop1 | (flush & (active | final_wait | filled[1])) | (loss_pending & ~((put0 | loaded) & ~flush));
+  assign loss_head = loss_kept | (flush & filled[0]);
 
   always_ff @(posedge slot_clk) begin
     if (rst) begin
@@ -376,7 +382,7 @@ module trc_slot
       lost_flushed <= '0;
       lost_popped <= 1'b0;
     end else begin
-      loss_pending <= drop0 | drop1 | (flush & busy) | (loss_pending & ~((put0 | loaded) & ~flush));
+      loss_pending <= pop ? loss_kept : loss_head;
       lost_dropped <= {drop0 & drop1, drop0 ^ drop1};
       lost_flushed <= flush ? held : 3'd0;
       lost_popped <= flush & pop;

@@ -4,6 +4,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source flow/lib/detailed_route.tcl
 source flow/lib/eco_cells.tcl
+source flow/lib/eco_clock.tcl
 load_design 5_3_fillcell.odb 5_1_grt.sdc
 set ::clock_tree_built 1
 read_sdc $::env(TRC_FLOW_SDC)
@@ -79,10 +80,28 @@ proc repair_round {round} {
 
   # DETAILED ROUTE
   # A detailed route of the whole block takes about 20 minutes even for a few nets, so it runs only when the
-  # repair changed something.
+  # repair changed something. The clock nets that keep their wires are held while it runs, as in the ECO stage's
+  # route (flow/lib/eco_clock.tcl): unheld, the router read 630 violations between their ruled wires and the M1
+  # and M2 rails, which meet the technology's spacing and which it could not mend, and ran to its pass limit in
+  # both rounds, 148 minutes in R9 (runs/r10_release.rst).
   if {[llength $touched]} {
     set_thread_count $::env(NUM_CORES)
+    set held {}
+    foreach net [[ord::get_db_block] getNets] {
+      if {[$net getSigType] ne "CLOCK" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+      lappend held $net [trc_wire_shapes $net]
+      trc_hold_wire $net
+    }
+    puts "ECO round $round: [expr {[llength $held] / 2}] clock nets held"
     trc_detailed_route $::env(REPORTS_DIR)/5_4_eco_drc_$round.rpt
+    set changed 0
+    foreach {net shapes} $held {
+      trc_release_wire $net
+      if {[trc_wire_shapes $net] ne $shapes} { incr changed }
+    }
+    if {$changed} {
+      utl::error FLW 962 "ECO round $round: $changed held clock nets came out of the route with other wires"
+    }
   }
   filler_placement $::env(FILL_CELLS)
   return [llength $touched]
