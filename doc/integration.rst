@@ -216,7 +216,7 @@ views without a change at the floorplan or at the ports.
        granted first, in round-robin order among themselves
    * - ``IRQ_STATUS[4]``
      - reads 0
-     - ``SAMPLE_MISSED``, sticky, set when a sampled accept finds no free slot
+     - ``SAMPLE_MISSED``, sticky, set when a random-interval expiry finds no free slot
    * - ``IRQ_EN[4]``
      - reads 0, writes are ignored
      - ``MISSED_EN``, lets ``SAMPLE_MISSED`` raise ``irq_ring``

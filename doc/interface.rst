@@ -156,7 +156,8 @@ interval, the sample is missed.
 A slot is busy from its allocation until its request has ended (its FINAL
 record has left the slot queue, or a flush) and its queue is empty. A slot
 whose last record is granted to its ring in cycle ``g`` can be allocated to
-an accept presented in cycle ``g`` or later.
+an accept presented in cycle ``g`` or later. ``SLOT_BUSY`` may show such a
+slot free for one cycle before the allocation.
 
 Request tracking
 ----------------
@@ -185,7 +186,9 @@ A slot tracks the request that it was allocated to, with accept cycle ``a``.
 Within one cycle a slot's records are ordered ACCEPT_A, ACCEPT_B, CAUSE,
 STEP, FINAL. Records of one slot reach the ring in the order of their events.
 Records of different slots bound to one ring are interleaved by the ring's
-round-robin arbiter (see Trace rings).
+round-robin arbiter (see Trace rings). An ACCEPT, STEP or CAUSE record can be
+granted from the third cycle after its event, and a FINAL from the fourth
+cycle after the completion.
 
 Losses
 ~~~~~~
@@ -195,14 +198,25 @@ finds the queue full is dropped and increments the slot's ``SLOT_LOSS``
 counter. The next record that the slot writes into its queue, whichever
 request it belongs to, has its loss flag set, which means that records of
 this slot were lost since its previous written record. No other place drops
-records.
+records. A place that a grant frees in the slot queue takes a record from the
+next cycle on, and so does a waiting FINAL.
 
 A flush command frees every busy slot without a FINAL. It empties their
 queues, including a waiting FINAL, and counts every record removed as lost.
 A request sampled before ``cfg_req`` of the flush write rises is flushed,
 unless it has already ended. One sampled after ``cfg_ack`` is traced
-normally, and one sampled in between is either flushed or traced. A slot
-freed by a flush sets the loss flag of the next record that it writes.
+normally, and one sampled in between is either flushed or traced. Around the
+cycle in which the flush acts:
+
+- A record granted in that cycle reaches its ring and is not counted. A
+  request whose FINAL is granted in that cycle has ended.
+- Records of a flushed request's events presented in the cycle before it are
+  neither written nor counted.
+- A request accepted in the two cycles before it is traced.
+
+A slot whose request the flush ends sets the loss flag of the next record
+that it writes. With ``STAT_CLEAR`` in the same write, the records that the
+flush removes are counted after the clear.
 
 Sampling disable
 ~~~~~~~~~~~~~~~~
@@ -299,22 +313,25 @@ wrap at 2^48.
 - ``SNAPSHOT_CLEAR`` does the same, and restarts the 16 cause counters at
   once. Every counted cycle is in exactly one of the snapshot and the
   restarted counters.
-- A cycle is counted either wholly or not at all. Around a write of
-  ``CNT_EN`` or a snapshot command the cycle at which it takes effect is
-  free, so software should rely only on sums and on the snapshot's cycle
-  counter.
+- A cycle is counted either wholly or not at all. A write of ``CNT_EN`` or
+  a snapshot command takes effect in one cycle between the rise of
+  ``cfg_req`` and ``cfg_ack``. Cycles presented before ``cfg_req`` rises are
+  counted under the old ``CNT_EN`` and are in the snapshot, and cycles
+  presented after ``cfg_ack`` are not.
 
 The cycle counter is a 48-bit count of cycles since the end of the
 ``mc_clk`` reset. A snapshot takes it at a fixed offset from the cause
 counters, so the difference between the cycle counts of two snapshots is
-the number of cycles counted in between (while ``CNT_EN`` stays set). Each ring write counter is a 32-bit count of records
-granted to its ring since the end of the reset. Both wrap.
+the number of cycles counted in between (while ``CNT_EN`` stays set). Each
+ring write counter is a 32-bit count of records granted to its ring since
+the end of the reset, and a snapshot takes them at a fixed offset from the
+cause counters too. Both wrap.
 
 Histograms
 ----------
 
-Each direction has a histogram of 128 bins of 64-bit counts. A completion
-adds 1 to the bin of its latency ``L``:
+Each direction has a histogram of 128 bins of 64-bit counts. A completion of
+a sampled request adds 1 to the bin of its latency ``L``:
 
 - ``bin = L`` for ``L`` below 64,
 - ``bin = 64 + ((L - 64) >> 4)`` for ``L`` from 64 to 1,071,
@@ -349,9 +366,11 @@ The port is a request and acknowledge pair of levels on ``cfg_clk``.
    ``cfg_req`` low while ``cfg_rst_n`` is low.
 
 Without resets, ``cfg_ack`` comes at most 16 ``cfg_clk`` edges after the
-first edge that samples ``cfg_req`` high. The
-block answers with ``cfg_err`` for an address that is not mapped, a write to
-a read-only register and a ring read of an empty ring. Such an access has no
+first edge that samples ``cfg_req`` high. When a reset meets a transfer,
+``cfg_ack`` comes at most 32 ``cfg_clk`` edges after the later of that edge
+and the edge at which the ``cfg_clk`` domain leaves reset. The block
+answers with ``cfg_err`` for an address that is not mapped, a write to a
+read-only register and a ring read of an empty ring. Such an access has no
 effect.
 
 Wide values
@@ -378,7 +397,10 @@ Register map
 ~~~~~~~~~~~~
 
 Addresses are word addresses. RW registers read back what was written. RO
-registers answer writes with ``cfg_err``. Values not listed reset to 0.
+registers answer writes with ``cfg_err``. Values not listed reset to 0. A
+read of ``IRQ_STATUS``, ``SLOT_BUSY``, ``NOSLOT_COUNT``, ``SAMPLED_COUNT``,
+``SLOT_LOSS`` or ``RING_FILL`` returns the value of one cycle between the
+rise of ``cfg_req`` and ``cfg_ack``.
 
 ======== =================== ==== =========================================================================
 Address  Name                Type Fields
@@ -423,7 +445,10 @@ Address  Name                Type Fields
 
 Commands take effect in one ``mc_clk`` cycle. ``SNAPSHOT`` and
 ``SNAPSHOT_CLEAR`` set together act as ``SNAPSHOT_CLEAR``. ``STAT_CLEAR`` clears
-``NOSLOT_COUNT``, ``SAMPLED_COUNT`` and every ``SLOT_LOSS``.
+``NOSLOT_COUNT``, ``SAMPLED_COUNT`` and every ``SLOT_LOSS`` in one cycle
+between the rise of ``cfg_req`` and ``cfg_ack``. A pick or a drop in that
+window is counted before or after the clear, in each of the three counters
+on its own.
 ``RING_DISCARD`` bit ``r`` drops every unread record of ring ``r``. Records
 granted in the same cycle are dropped or kept, which is free. Several
 command bits may be set in one write.
@@ -435,7 +460,8 @@ Each reset is asserted asynchronously at its pin and acts synchronously in
 its domain.
 
 - Counting the first rising edge after the pin falls as edge 1, the reset
-  takes hold at edge 3. Counting the first rising edge after the pin rises
+  takes hold at edge 3, or at edge 4 where the pin falls within the setup or
+  hold window of edge 1. Counting the first rising edge after the pin rises
   as edge 1, the domain leaves reset at edge 5, which is the first edge that
   takes inputs. Where the pin rises within the setup or hold window of
   edge 1, this may be edge 6.
@@ -450,15 +476,20 @@ its domain.
 While the ``mc_clk`` domain is in reset, events are ignored,
 ``sch_sample_flag`` and ``irq_ring`` are low, and every slot, queue, ring,
 counter and histogram is cleared, as are the filter settings and the
-registers. A register transfer meets such a reset as follows.
+registers. The hold register reads 0 after the reset. A register transfer
+meets such a reset as follows.
 
 - A transfer that the ``mc_clk`` side acknowledged before the reset returns
   its data, and its effect stands until the reset clears it.
 - A transfer that the ``mc_clk`` side was executing but had not acknowledged
   when the reset took hold is answered with ``cfg_err``.
 - A transfer that reaches the ``mc_clk`` side during the reset, or after it
-  before the ``mc_clk`` side has seen ``cfg_req`` low once, is answered with
-  ``cfg_err`` and has no effect, neither then nor after the release.
+  before the ``mc_clk`` side has seen the request low once, is answered with
+  ``cfg_err`` and has no effect, neither then nor after the release. The
+  request here is ``cfg_req`` as the ``cfg_clk`` side passes it on, which
+  stays low while that side is in reset. So a request raised while the
+  ``cfg_clk`` domain is still in reset is served once both domains have left
+  reset.
 
 So every transfer ends, with data or with ``cfg_err``.
 

@@ -1,16 +1,16 @@
 diff -ruN a/doc/interface.rst b/doc/interface.rst
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -185,7 +185,7 @@
+@@ -186,7 +186,7 @@
  Within one cycle a slot's records are ordered ACCEPT_A, ACCEPT_B, CAUSE,
  STEP, FINAL. Records of one slot reach the ring in the order of their events.
  Records of different slots bound to one ring are interleaved by the ring's
--round-robin arbiter (see Trace rings).
-+arbiter (see Trace rings).
+-round-robin arbiter (see Trace rings). An ACCEPT, STEP or CAUSE record can be
++arbiter (see Trace rings). An ACCEPT, STEP or CAUSE record can be
+ granted from the third cycle after its event, and a FINAL from the fourth
+ cycle after the completion.
  
- Losses
- ~~~~~~
-@@ -266,14 +266,47 @@
+@@ -280,14 +280,47 @@
  in which the ring is not full. It is a round-robin arbiter over slot numbers.
  Among the waiting slots it grants the first one above the slot that it
  granted last, and where there is none, the lowest-numbered one. After reset
@@ -92,7 +92,7 @@ diff -ruN a/doc/specification.rst b/doc/specification.rst
  Counters
  --------
  
-@@ -557,7 +568,8 @@
+@@ -571,7 +582,8 @@
  logic and wire get about 715 ps. The reserve is measured at SS with extracted
  wires and the built tree. The flow's own constraints time the loop's registers
  and the crossbar's staging registers with 110 ps of setup uncertainty instead
@@ -102,7 +102,7 @@ diff -ruN a/doc/specification.rst b/doc/specification.rst
  
  Ports
  -----
-@@ -632,6 +644,15 @@
+@@ -646,6 +658,15 @@
  instances. The interrupt of ECO 2 joins ``irq_ring``, since the pins are
  frozen.
  

@@ -24,7 +24,7 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
  A slot is busy from its allocation until its request has ended (its FINAL
  record has left the slot queue, or a flush) and its queue is empty. A slot
  whose last record is granted to its ring in cycle ``g`` can be allocated to
-@@ -316,7 +332,10 @@
+@@ -330,7 +346,10 @@
  
  The ring interrupt is high while any ring whose bit is set in ``IRQ_EN`` has
  a fill of at least ``RING_WMARK``. It follows a change of a fill,
@@ -36,7 +36,7 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
  
  Cause counters
  --------------
-@@ -421,10 +440,12 @@
+@@ -442,10 +461,12 @@
  0x002    CTRL                RW   [0] CNT_EN
  0x003    CMD                 WO   [0] FLUSH, [1] SNAPSHOT, [2] SNAPSHOT_CLEAR,
                                    [3] HIST_CLEAR_RD, [4] HIST_CLEAR_WR, [5] STAT_CLEAR,
@@ -51,16 +51,16 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
  0x008    SLOT_BUSY           RO   [NUM_SLOTS-1:0] busy slots
  0x009    NOSLOT_COUNT        RO   picks that found no free slot, saturating
  0x00A    SAMPLED_COUNT       RO   sampled requests, wrapping
-@@ -456,7 +477,8 @@
- 
+@@ -478,7 +499,8 @@
  Commands take effect in one ``mc_clk`` cycle. ``SNAPSHOT`` and
  ``SNAPSHOT_CLEAR`` set together act as ``SNAPSHOT_CLEAR``. ``STAT_CLEAR`` clears
--``NOSLOT_COUNT``, ``SAMPLED_COUNT`` and every ``SLOT_LOSS``.
-+``NOSLOT_COUNT``, ``SAMPLED_COUNT`` and every ``SLOT_LOSS``, but not
-+``SAMPLE_MISSED``, which only ``MISSED_CLEAR`` and the reset clear.
+ ``NOSLOT_COUNT``, ``SAMPLED_COUNT`` and every ``SLOT_LOSS`` in one cycle
+-between the rise of ``cfg_req`` and ``cfg_ack``. A pick or a drop in that
++between the rise of ``cfg_req`` and ``cfg_ack``, but not ``SAMPLE_MISSED``,
++which only ``MISSED_CLEAR`` and the reset clear. A pick or a drop in that
+ window is counted before or after the clear, in each of the three counters
+ on its own.
  ``RING_DISCARD`` bit ``r`` drops every unread record of ring ``r``. Records
- granted in the same cycle are dropped or kept, which is free. Several
- command bits may be set in one write.
 diff -ruN a/doc/specification.rst b/doc/specification.rst
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
@@ -96,7 +96,7 @@ diff -ruN a/doc/specification.rst b/doc/specification.rst
  ``trc_cfg_port`` crosses a four-phase handshake of levels (request, then
  acknowledge) between the clocks through two-flop synchronizers. The address,
  write data and write flag are held in the ``cfg_clk`` domain while the request
-@@ -638,11 +654,12 @@
+@@ -652,11 +668,12 @@
  ECO 1 changes ``trc_ring_arb`` and ECO 2 changes ``trc_filter`` and
  ``trc_regs``. The base already brings the record kind of each slot's head and
  each ring's fill level to the arbiter, and the missed-sample event to the
@@ -114,7 +114,7 @@ diff -ruN a/doc/specification.rst b/doc/specification.rst
  
  ECO 1 changes ``trc_ring_arb`` alone and adds no register, so every register
  keeps its name. A synthesis of the whole block with the flow's ABC script and
-@@ -653,6 +670,11 @@
+@@ -667,6 +684,11 @@
  robin adds about 60, but it puts the FINAL test, an OR over all slots, in front
  of the whole priority chain of the grant-and-pop loop.
  
