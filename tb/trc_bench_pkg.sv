@@ -1800,8 +1800,102 @@ package trc_bench_pkg;
       expect_fill(0, RING_DEPTH);
       settle();
       quiet_check();
+      flush_against_final();
+      quiet_check();
       check_used_bins();
     endtask
+
+    // FLUSH AGAINST A FINAL
+    // A read T alone on slot 0 (entry 24, so no CAUSE records) completes in
+    // cycle c, and a flush write raises cfg_req in cycle c + lead. The write
+    // keeps its cfg_clk phase while c moves, so each step of lead moves the
+    // flush by one cycle. The sweep goes from late to early and stops at the
+    // first FINAL removed, so the point before it flushed in the cycle of the
+    // FINAL's grant. Earlier points could flush T before its completion,
+    // which the scoreboard cannot follow once it holds T's FINAL.
+    task flush_against_final();
+      logic [31:0] loss_before;
+      logic [31:0] loss_after;
+      longint loss_added;
+
+      program_filter(match_all());
+      reg_read(A_SLOT_LOSS, loss_before);
+      outcomes[0] = 0;
+      outcomes[1] = 0;
+      for (int lead = 8; lead >= -24 && outcomes[1] == 0; lead--) begin
+        tb_request t;
+        tb_request u;
+        longint c;
+        longint lo;
+        longint hi;
+        logic [63:0] rec;
+        bit empty;
+        int finals;
+        int flag;
+
+        // T, then the write 17 cfg_clk cycles after the same edge
+        @(negedge bus.cfg_clk);
+        c = cyc + 68 - lead;
+        t = new_exact(cyc + 4, 2'b00, 8'(free_tag(128, 255)), 5'd24, region_base[2] | 40'(lead + 100), 6'd5);
+        plan_done(t, c);
+        repeat (16)
+          @(negedge bus.cfg_clk);
+        cfg_no_gap = 1;
+        reg_write(A_CMD, CMD_FLUSH);
+        lo = xfer_req_cycle;
+        hi = xfer_ack_cycle;
+        counted();
+        if (lo - c != lead)
+          fail($sformatf("bench: flush raised %0d cycles after the completion, planned %0d", lo - c, lead));
+        while (cyc < c + 32)
+          wait_cycles(8);
+
+        // T's records, then its slot's losses
+        finals = 0;
+        empty = 0;
+        while (!empty) begin
+          read_record(0, rec, empty);
+          if (!empty && rec[63:61] == KIND_FINAL)
+            finals++;
+        end
+        reg_read(A_SLOT_LOSS, loss_after);
+        loss_added = longint'(loss_after) - longint'(loss_before);
+        loss_before = loss_after;
+
+        // The scoreboard takes a completion inside the flush window as
+        // flushed. A FINAL read or counted as removed shows that the flush
+        // came after the completion, so it gets the window from then on.
+        counted();
+        if (finals == 0 && loss_added == 0)
+          fail($sformatf("bench: flush raised %0d cycles after the completion left no FINAL and no loss, so it may have acted before the completion, which the scoreboard cannot follow",
+                         lead));
+        sb.flush((lo > c) ? lo : c + 1, hi);
+
+        // U on the freed slot
+        u = new_exact(cyc + 4, 2'b00, 8'(free_tag(128, 255)), 5'd24, region_base[2] | 40'(lead + 200), 6'd6);
+        plan_done(u, cyc + 24);
+        settle();
+        flag = -1;
+        empty = 0;
+        while (!empty) begin
+          read_record(0, rec, empty);
+          if (!empty && rec[63:61] == KIND_ACCEPT_A && rec[39:0] == u.addr)
+            flag = rec[56];
+        end
+
+        counted();
+        if (!(finals == 1 && flag == 0 && loss_added == 0) && !(finals == 0 && flag == 1 && loss_added == 1))
+          fail($sformatf("flush raised %0d cycles after the completion of a read: %0d FINAL read, SLOT_LOSS[0] up by %0d, loss flag of the next ACCEPT_A %0d; expected either the FINAL with flag 0 and no loss or no FINAL with flag 1 and one loss",
+                         lead, finals, loss_added, flag));
+        outcomes[(finals == 0) ? 1 : 0]++;
+      end
+      $display("flush against a FINAL: %0d points with the FINAL read, then %0d with it removed", outcomes[0],
+               outcomes[1]);
+      counted();
+      if (outcomes[0] == 0 || outcomes[1] == 0)
+        fail("bench: the flush sweep did not reach both outcomes");
+    endtask
+
     // RINGS
     // Round-robin order. Slot r alone fills ring r to 512, so it is the last
     // slot granted there. Then every slot takes a request, and slots r, r + 4,
