@@ -3125,7 +3125,13 @@ package trc_bench_pkg;
       error_count = 0;
       check_count = 0;
 
-      // Both resets from time 0, at their minimum length but in the reset tests.
+      // Both resets from the start, at their minimum length but in the reset
+      // tests. The pins start high and fall just after time 0: a pin low from
+      // the start gives the synchronizers no falling edge, so from random
+      // values their asynchronous clear would wait for the first clock edge.
+      #0.1;
+      bus.mc_rst_n = 1'b0;
+      bus.cfg_rst_n = 1'b0;
       repeat (16 + ((test_name == "reset_mc") ? 7 : 0))
         @(negedge bus.mc_clk);
       bus.mc_rst_n = 1'b1;

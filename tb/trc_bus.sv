@@ -2,8 +2,8 @@ interface trc_bus;
   // CLOCKS AND RESETS
   logic mc_clk = 1'b0;
   logic cfg_clk = 1'b0;
-  logic mc_rst_n = 1'b0;
-  logic cfg_rst_n = 1'b0;
+  logic mc_rst_n = 1'b1;
+  logic cfg_rst_n = 1'b1;
 
   // DUT PORTS
   logic sch_acc_valid = 1'b0;

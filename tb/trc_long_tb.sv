@@ -225,6 +225,9 @@ module trc_long_tb;
 
   // RESET
   task automatic start();
+    #0.1;
+    bus.mc_rst_n = 1'b0;
+    bus.cfg_rst_n = 1'b0;
     repeat (16)
       @(negedge bus.mc_clk);
     bus.mc_rst_n = 1'b1;
