@@ -150,6 +150,7 @@ ci:
 ci-function:
 	$(SIGNOFF) --only lock,design,bench,mutants,coverage
 	$(MAKE) --no-print-directory reset-xcheck test-reset-xcheck
+	$(MAKE) --no-print-directory bench-starts
 	$(MAKE) --no-print-directory ci-eco
 
 # The ECO revisions' function checks, on their patched copies of the sources.

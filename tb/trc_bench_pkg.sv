@@ -3030,6 +3030,22 @@ package trc_bench_pkg;
       check_bin(0, 5);
     endtask
 
+    // POWER-UP
+    // Mainly for runs from random flop and memory values: every register and
+    // bin reads its reset value, and the block then traces normally.
+    task test_power_up();
+      check_reset_values();
+      check_zero_bins(0, 0, HIST_BINS - 1, 0);
+      check_zero_bins(1, 0, HIST_BINS - 1, 0);
+      program_filter(match_all());
+      set_counting(1);
+      traffic_on = 1;
+      wait_cycles(100);
+      settle();
+      quiet_check();
+      check_used_bins();
+    endtask
+
     // RANDOM
     task test_random();
       filter_cfg_t f;
@@ -3149,6 +3165,7 @@ package trc_bench_pkg;
       check_slot_count();
 
       case (test_name)
+        "power_up": test_power_up();
         "workload": test_workload();
         "filter": test_filter();
         "slots": test_slots();

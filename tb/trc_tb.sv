@@ -91,6 +91,16 @@ module trc_tb;
     $finish;
   end
 
+  // ASSERTIONS
+  // The design's assertions are held off until the power-up reset is
+  // released, since the flops may start from random values. Both domains are
+  // in reset by then.
+  initial begin
+    $assertoff;
+    @(posedge bus.mc_rst_n);
+    $asserton;
+  end
+
   // WATCHDOG
   initial begin
     longint limit_ns = 400_000;

@@ -117,6 +117,7 @@ A stopped `make signoff` is continued by calling it again in the same checkout: 
 | `make eco1`, `eco2` and their steps (`ecoN-synth`, `-plan`, `-patch`, `-route`, `-timing`, `-final`, `-views`, `-supply`, `-clock-wires`, `-rule-spacing`, `-checks`, `signoff-ecoN`), with `test-ecoN-supply`, `-clock-wires` and `-rule-spacing` | the ECO revisions on the routed database: ECO 1 on the base's (`ECO_BASE`), ECO 2 on ECO 1's; a patch that leaves more than `ECO_ROUTE_ANEW` (10,000) nets open is routed anew from its guides |
 | `make ci-eco` | lock, design and bench of both ECO configurations on their patched sources |
 | `make early`, `placed-figures`, `picture`, `bench` | early sign-off on the placed database, placed figures, the layout picture, the bench alone |
+| `make bench-starts` | the bench's power-up test from 32 random flop and memory states, each run failing on any assertion of the design (in CI) |
 
 Flow stages use 8 threads (`NUM_CORES`), detailed routing and the ECO stage 12 (`ROUTE_CORES`), and the sign-off run 12 (`SIGNOFF_CORES`). Detailed routing peaks at about 27 GB, so two cannot run side by side on a 47 GB machine: `ROUTE_LOCK` names a lock file that every detailed route of the base and of the revisions holds. The stage stamps include the thread count: a flow target called with another `NUM_CORES` rebuilds its stages.
 
