@@ -70,7 +70,9 @@ its description says what it must show.
        flagged. ``make reset-xcheck``: no control output unknown after each
        reset from an all-unknown start. Sign-off ``gatesim``: the bench on
        the synthesized and the final netlist from three random starts and
-       from all ones (runs R1 and R2).
+       from all ones (runs R1 and R2). ``make bench-starts``: the power-up
+       test on the RTL from 32 random starts, with the design's assertions on
+       from the release.
    * - DR-5
      - A walker that clears the histogram bins after reset is still running
        when software reads a bin, which returns a count from before the
@@ -351,8 +353,9 @@ its description says what it must show.
        grant.
      - none
      - None needed.
-     - ``test=slots`` flushes only while ring 0 is full and the queues of the
-       other rings' slots are empty, so no grant meets a flush. *planned* in
+     - ``test=slots``: a flush while ring 0 is full, and a flush swept across
+       the grant of a lone FINAL on ring 0 (RS-6), where one grant meets the
+       flush. That FINAL is read once and not counted as lost. *planned* in
        ``test=slots``: a flush while three slots of a ring that is not full
        hold queued records. The record granted in the flush cycle is read
        once, and ``SLOT_LOSS`` counts exactly the records removed.
@@ -466,14 +469,19 @@ its description says what it must show.
      - Flush with a grant in the same cycle. The flush clears the level, and
        the granted head still reaches its ring. At 0111 with a grant, 3
        records are counted as flushed and the popped one is taken off again,
-       so 2 are lost. At 0001 with a grant nothing is lost, and the slot's
-       next record still carries the loss flag, since the flush freed a busy
-       slot. The figures do not depend on how the level is coded.
+       so 2 are lost. At 0001 with a grant nothing is lost. The slot's next
+       record carries the loss flag where the flush ended a request still
+       tracked, but not where the granted record was the request's FINAL.
+       The figures do not depend on how the level is coded.
      - none
      - None needed.
-     - *planned* in ``test=slots`` (RA-8): a flush while slots of a ring that
-       is not full hold queued records. The record granted in the flush cycle
-       is read once, and ``SLOT_LOSS`` counts exactly the records removed.
+     - ``test=slots``: a flush swept from late to early across the grant of a
+       lone FINAL, until the flush removes it. The point before flushes in
+       the grant cycle, where the FINAL is read, nothing is lost and the next
+       ACCEPT_A has no loss flag. *planned* in ``test=slots`` (RA-8): a flush
+       while slots of a ring that is not full hold queued records. The record
+       granted in the flush cycle is read once, and ``SLOT_LOSS`` counts
+       exactly the records removed.
    * - RS-7
      - Reset. The reset clears the level to 0000 together with the head flag
        and the ring request, through the slot's clock gate, which the reset
