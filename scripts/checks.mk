@@ -141,14 +141,14 @@ loop-slack:
 	grep -Ev '$(TOOL_MESSAGES)' $(LOOP_DIR)/SS.log | grep -E '^(PASS|FAIL|FIGURE|  [a-z_]+ +[0-9]+ registers)'; \
 	exit $$status
 
-# The check must fail on a copy of the database in which one pointer register's input comes through ten more
+# The check must fail on a copy of the database in which one pointer register's input comes through thirty more
 # buffers, and name that register.
 test-loop-slack:
 	@mkdir -p $(LOOP_CASES)
 	TRC_ODB=$(ODB) TRC_BAD_ODB=$(LOOP_CASES)/slow_loop.odb $(CHECKS_OPENROAD) tests/cases/slow_loop.tcl \
 		| tee $(LOOP_CASES)/slow_loop_plant.log
 	@if TRC_ODB=$(LOOP_CASES)/slow_loop.odb TRC_WORK=$(LOOP_CASES) $(LOOP_SLACK) > $(LOOP_CASES)/slow_loop.log 2>&1; \
-		then echo "The check passed a pointer register behind ten buffers"; exit 1; fi
+		then echo "The check passed a pointer register behind thirty buffers"; exit 1; fi
 	flop=$$(sed -n 's/^Slow loop: //p' $(LOOP_CASES)/slow_loop_plant.log); \
 		[ -n "$$flop" ] && grep -E '^FAIL reserve/ss: worst loop slack' $(LOOP_CASES)/slow_loop.log | grep -F "$$flop/D"
 	@echo "LOOP SLACK TEST PASS: the check fails on a slow pointer register and names it"

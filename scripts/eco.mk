@@ -41,6 +41,7 @@ ECO_ROUTE_CORES ?= $(ROUTE_CORES)
 # of the new cells relieved the area where the earlier routes around the old wires had failed, ECO 1 is routed
 # around the old wires again, which keeps the signed-off clock and unchanged wires.
 ECO_ROUTE_ANEW ?= 10000
+# Instances of the start that an ECO may move (statement of work, Late changes; counted as in flow/eco/budget.tcl)
 ECO_MOVE_BUDGET = 400
 # Results folder of the base build that eco1 starts from
 ECO_BASE ?= $(RESULTS)
@@ -65,7 +66,8 @@ ECO_TIMING_SETUP_MARGIN = 15
 # swapped to SLVT; hold slack in ps under which a cell is not; setup slack in ps above which a start instance that
 # the patch only swapped gets its start flavour back. The patch swaps on estimated wires, and with the trunks' rule
 # kept (E17) 235 of its 333 changes were swaps; given back above 60 ps, 14 came back and the swaps ended at -5.3 ps
-# with the budget spent, and above 20 ps, 82 came back and they ended at +1.5 ps.
+# with the budget spent (as it was then counted, swaps included), and above 20 ps, 82 came back and they ended at
+# +1.5 ps.
 ECO_SWAP_MARGIN = 10
 ECO_SWAP_HOLD_GUARD = 15
 ECO_REVERT_SLACK = 20

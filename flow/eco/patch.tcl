@@ -392,9 +392,9 @@ repair_design -verbose
 # The setup repair is run twice: first with the instances of the start untouchable but those on a new or changed net,
 # so that it sizes and buffers the new logic where it meets the start, and then with all free for what is left. In
 # one run on all cells, the 631 cells of the joint synthesis (E16) had the repair change 494 instances of the start,
-# most by threshold swaps, over the move budget of 400. The start's cells on the new nets stay free, and the first
-# repair only sizes and swaps, since a buffer in front of an untouchable load stops the repair (RSZ-3006), and so
-# does a pin taken off an untouchable net (ODB-0372).
+# most by threshold swaps, over the move budget of 400 as it was then counted (resized cells included). The start's
+# cells on the new nets stay free, and the first repair only sizes and swaps, since a buffer in front of an
+# untouchable load stops the repair (RSZ-3006), and so does a pin taken off an untouchable net (ODB-0372).
 set edge [dict create]
 foreach name [dict keys $touched] {
   set net [$block findNet $name]

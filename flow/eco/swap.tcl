@@ -28,15 +28,13 @@ proc report_slack {label} {
 }
 report_slack "before threshold swaps"
 
-# Instances of the start that are already moved or resized count once against the move budget; the others may
-# be swapped only as far as the budget goes.
+# A threshold swap keeps the cell's place, footprint and wires, so it moves nothing (flow/eco/budget.tcl): the
+# swaps below may take unchanged start instances as well as the patch's own cells.
 #
 # THRESHOLDS GIVEN BACK
 # Instances of the start that the patch's repair only swapped to another threshold, in their place, and whose
 # worst setup slack is above TRC_ECO_REVERT_SLACK, get their start flavour back: that keeps their wires, only slows
-# paths with room to spare, and takes them off the move budget for the swaps that follow. On ECO 1 (E9) the patch
-# changed 388 start instances of the 400 allowed, and a base path that its route had slowed was left at -11.7 ps
-# with the budget spent.
+# paths with room to spare, and leaves more of the start as it was signed off (82 given back in E19).
 proc trc_worst_setup {inst} {
   set worst 1e30
   foreach iterm [$inst getITerms] {
@@ -53,6 +51,7 @@ proc trc_flavourless {master} {
 set start_places [open $::env(RESULTS_DIR)/5_5_eco_start.places]
 set unchanged [dict create]
 set changed 0
+set moved 0
 set reverted 0
 set reverts {}
 while {[gets $start_places line] >= 0} {
@@ -64,6 +63,7 @@ while {[gets $start_places line] >= 0} {
     dict set unchanged $name 1
     continue
   }
+  if {$location ne [$inst getLocation] || $orient ne [$inst getOrient]} { incr moved }
   if {$location eq [$inst getLocation] && $orient eq [$inst getOrient] && [trc_flavourless $master] eq [trc_flavourless $now]
       && ![$inst isDoNotTouch]} {
     if {[trc_worst_setup $inst] > $::env(TRC_ECO_REVERT_SLACK)} {
@@ -88,13 +88,12 @@ proc trc_read_parasitics {} {
 }
 trc_read_parasitics
 report_slack "after thresholds given back"
-set left [expr {$::env(TRC_ECO_MOVE_BUDGET) - $changed}]
-puts "ECO: $changed instances of the start changed, $left more allowed"
+puts "ECO: $changed instances of the start changed, $moved of them moved, of $::env(TRC_ECO_MOVE_BUDGET) allowed"
 
 # SWAPS
 # One path at a time, the worst within the margin: first its cells that are free (the patch's own and start
-# instances already changed), and only where those are all SLVT, its unchanged start cells, as far as the budget
-# goes. A path with nothing left to swap is passed over.
+# instances already changed), and only where those are all SLVT, its unchanged start cells. A path with nothing
+# left to swap is passed over.
 # A faster cell also shortens the hold paths through it, so a cell whose hold slack is below TRC_ECO_SWAP_HOLD_GUARD
 # keeps its threshold: the first draw of this step, without the guard, met setup at +0.7 ps and left hold at -1.4.
 proc trc_swappable {inst} {
@@ -132,7 +131,7 @@ for {set pass 1} {$pass <= 500} {incr pass} {
   }
   set chosen $free
   if {![llength $chosen]} {
-    set chosen [lrange $held 0 [expr {$left - 1}]]
+    set chosen $held
   }
   if {![llength $chosen]} {
     dict set passed_over $endpoint 1
@@ -142,14 +141,14 @@ for {set pass 1} {$pass <= 500} {incr pass} {
     lassign $pair inst faster
     if {[dict exists $unchanged [$inst getName]]} {
       dict unset unchanged [$inst getName]
-      incr left -1
+      incr changed
     }
     $inst swapMaster $faster
     incr swapped
   }
 }
-puts "ECO: $pass passes, [dict size $passed_over] endpoints within $margin ps with nothing left to swap, $left of the\
-  budget left"
+puts "ECO: $pass passes, [dict size $passed_over] endpoints within $margin ps with nothing left to swap, $changed\
+  start instances changed"
 puts "ECO: $swapped cells swapped to SLVT in all"
 trc_read_parasitics
 
@@ -180,9 +179,8 @@ foreach pin [trc_slew_violators] {
     set faster [trc_swappable $inst]
     if {$faster eq ""} continue
     if {[dict exists $unchanged [$inst getName]]} {
-      if {$left <= 0} continue
       dict unset unchanged [$inst getName]
-      incr left -1
+      incr changed
     }
     $inst swapMaster $faster
     incr drivers

@@ -52,15 +52,17 @@ if {!$misses || !$::env(TRC_ECO_TIMING_REPAIR)} {
 # The instances of the start stay as they are, so that the repair resizes only the patch's cells and buffers nets:
 # on ECO 1's route anew (E5) it met its margins only by changing 317 instances of the start besides the patch's 238,
 # over the move budget. They are free again before the database is written.
-# An instance that the patch already moved or resized counts once against the budget however often it changes,
-# so those stay free for sizing; the unchanged ones are held.
+# Instances that the patch already moved or resized stay free for sizing; the unchanged ones are held. A moved
+# instance counts once against the move budget (flow/eco/budget.tcl) however often it changes.
 set start_places [open $::env(RESULTS_DIR)/5_5_eco_start.places]
 set held {}
 set changed 0
+set moved 0
 while {[gets $start_places line] >= 0} {
   lassign [split $line \t] name master location orient
   set inst [$block findInst $name]
   if {$inst eq "NULL" || [$inst isDoNotTouch]} continue
+  if {$location ne [$inst getLocation] || $orient ne [$inst getOrient]} { incr moved }
   if {$master ne [[$inst getMaster] getName] || $location ne [$inst getLocation] || $orient ne [$inst getOrient]} {
     incr changed
     continue
@@ -69,7 +71,8 @@ while {[gets $start_places line] >= 0} {
   lappend held $inst
 }
 close $start_places
-puts "ECO: [llength $held] unchanged instances of the start held out of the repair, $changed changed ones free"
+puts "ECO: [llength $held] unchanged instances of the start held out of the repair, $changed changed ones free,\
+  $moved of them moved"
 # The clock tree's cells and sinks are held too, new registers among them (flow/lib/eco_clock.tcl).
 set clock_held [trc_hold_clock_cells]
 puts "ECO: [llength $clock_held] more clock tree cells and sinks held"
@@ -101,7 +104,7 @@ trc_size_for_setup
 
 # SIZING OF HELD INSTANCES
 # Where setup still misses, the largest stage delays of held combinational instances on the failing paths are
-# freed for sizing, as many as the move budget leaves. In E9 the limit after the patch's own cells were sized
+# freed for sizing, as many as the move budget leaves, since a resized cell may move when it is legalized. In E9 the limit after the patch's own cells were sized
 # was a start inverter with new loads (115.7 ps for 8.4 fF).
 proc trc_pin_arrival {pin} {
   set arrivals {}
@@ -112,7 +115,7 @@ proc trc_pin_arrival {pin} {
   if {![llength $arrivals]} { return 0.0 }
   return [tcl::mathfunc::max {*}$arrivals]
 }
-set left [expr {$::env(TRC_ECO_MOVE_BUDGET) - $changed}]
+set left [expr {$::env(TRC_ECO_MOVE_BUDGET) - $moved}]
 if {[sta::worst_slack_cmd max] < 0 && $left > 0} {
   set stages {}
   foreach path_end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 200 -endpoint_path_count 1] {

@@ -1,6 +1,8 @@
 # SLOW LOOP
-# The D input of the first round-robin pointer register by name is driven through ten more buffers, which the
-# loop measurement must report as its worst register.
+# The D input of the first round-robin pointer register by name is driven through thirty more buffers, which the
+# loop measurement must report as its worst register. Ten were once enough, but they add about 106 ps at SS, and
+# in R14 the register kept 93.7 ps behind them, above the 80 ps reserve (the group's worst was 199.8 ps without them); with thirty it
+# had -463.0 ps in R14.
 read_db $::env(TRC_ODB)
 set block [ord::get_db_block]
 
@@ -20,7 +22,7 @@ set data_pin [$flop findITerm D]
 set net [$data_pin getNet]
 $data_pin disconnect
 lassign [$flop getLocation] x y
-for {set index 0} {$index < 10} {incr index} {
+for {set index 0} {$index < 30} {incr index} {
   set buffer [odb::dbInst_create $block $master slow_loop_buffer_$index]
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
