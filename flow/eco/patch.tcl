@@ -413,7 +413,10 @@ report_slack "after the repair of the new cells"
 foreach inst $untouchable {
   $inst setDoNotTouch 0
 }
-repair_timing -setup -setup_margin $::env(TRC_ECO_SETUP_MARGIN) -repair_tns 100
+# The second repair keeps the start's buffers. On estimated wires it removed 9 of them in E22, and one removal
+# (place4951) put 19 crossbar loads of ring 0's grant, up to 80 um away, on the net of place4952, whose routed
+# slew at SS was then 337.2 ps against 320, which sign-off failed and the swap step could not mend.
+repair_timing -setup -setup_margin $::env(TRC_ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin $::env(TRC_ECO_HOLD_MARGIN)
 unset_dont_use $register_cells

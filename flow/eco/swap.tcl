@@ -190,6 +190,12 @@ foreach pin [trc_slew_violators] {
 if {$drivers} { trc_read_parasitics }
 report_slack "after threshold swaps"
 report_check_types -max_slew -max_capacitance -violators
+# A slew miss that a faster driver does not mend needs a buffer and a route, which this step does not do: it stops,
+# rather than hand sign-off a layout that fails its slew limit (E22: 16 loads at up to 337.2 ps after the swaps).
+set slew_left [llength [trc_slew_violators]]
+if {$slew_left} {
+  utl::error FLW 963 "ECO: $slew_left pins over the slew limit after the threshold swaps"
+}
 report_checks -path_delay max -fields {slew cap fanout} -digits 1
 report_checks -path_delay min -fields {slew cap fanout} -digits 1
 source flow/eco/budget.tcl
