@@ -413,10 +413,13 @@ report_slack "after the repair of the new cells"
 foreach inst $untouchable {
   $inst setDoNotTouch 0
 }
-# The second repair keeps the start's buffers. On estimated wires it removed 9 of them in E22, and one removal
-# (place4951) put 19 crossbar loads of ring 0's grant, up to 80 um away, on the net of place4952, whose routed
-# slew at SS was then 337.2 ps against 320, which sign-off failed and the swap step could not mend.
-repair_timing -setup -setup_margin $::env(TRC_ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal
+repair_timing -setup -setup_margin $::env(TRC_ECO_SETUP_MARGIN) -repair_tns 100
+# Slew and capacitance are repaired again after the setup repair, whose buffer removals can leave a net over the
+# limits. In E22 it removed place4951 and put 19 crossbar loads of ring 0's grant, up to 80 um away, on the net of
+# place4952, estimated at 419.1 ps of slew at SS here and routed at 337.2 ps against 320, which sign-off failed and
+# the swap step could not mend. Keeping every buffer of the start instead (E23) left setup at -28.7 ps after the
+# route, and -30.1 ps after the swaps with 32 endpoints that had nothing left to swap (E22: -9.1 and +10.0 ps).
+repair_design -verbose
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin $::env(TRC_ECO_HOLD_MARGIN)
 unset_dont_use $register_cells
