@@ -35,29 +35,8 @@ if {$open_nets > $::env(TRC_ECO_ROUTE_ANEW)} {
 # PASS REPORTS
 # The router writes its violations only at the end, and a route anew that does not converge never gets there. So
 # here it writes them after every pass too, next to the final report with the pass number added to its name.
-# RETRY FROM THE GUIDES
-# When the router stops on a pin without an access point (DRT-1231), flow/lib/detailed_route.tcl clears that pin's
-# net and calls the router again. On ECO 1 (E24) it stopped so in the second pass, and the retry started from the
-# first attempt's unfinished wires: 12,671 violations after its first pass and still 2,155 after its eleventh, where
-# the same patch without the blocked pin (E22) had routed clean in 13 passes. So within the main route each call
-# after the first clears the wires that the earlier attempts gave the nets that were open at the start, and the
-# retry routes them from their guides again.
 rename detailed_route trc_detailed_route_command
 proc detailed_route {args} {
-  if {[info exists ::trc_route_retry_nets]} {
-    if {$::trc_route_calls > 0} {
-      set block [ord::get_db_block]
-      set cleared 0
-      foreach name $::trc_route_retry_nets {
-        set net [$block findNet $name]
-        if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
-        odb::dbWire_destroy [$net getWire]
-        incr cleared
-      }
-      puts "ECO: retry of the route, wires of $cleared nets that were open at the start cleared"
-    }
-    incr ::trc_route_calls
-  }
   trc_detailed_route_command {*}$args -drc_report_iter_step 1
 }
 
@@ -105,10 +84,7 @@ proc trc_open_signal_nets {block} {
   return $names
 }
 if {$open_nets} {
-  set ::trc_route_retry_nets [trc_open_signal_nets $block]
-  set ::trc_route_calls 0
   trc_detailed_route $drc_report
-  unset ::trc_route_retry_nets
 } else {
   puts "ECO: no open nets, no detailed route"
 }
