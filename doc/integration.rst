@@ -283,24 +283,28 @@ Notes for the chip's timing:
 Status
 ======
 
-Both revisions are signed off at release 1.2: the sign-off command passes
-every check on the base's layout (run R7, again in R10, R12 and R13) and on
-the ECO revision's (run E20, R13), with the project's clock-skew check open
-for both. The ECO revision of release 1.2 keeps the base's clock tree cells,
-places, sinks and wires: every segment, via and patch of the 1,662 clock
-nets, but for the two leaves that gain the wire to the new registers
-(``clknet_leaf_66_mc_clk_regs`` and ``clknet_leaf_11_u_regs.reg_clk``), and
-the ECO's new wires keep the trunks' double-spacing rule. The clock skew
-within one branch (the ungated registers with the SRAM clock pins) is 12.5
-ps over the plan's 30 ps target at SS in the base and 12.4 ps in the ECO
-revision, which the chip does not see at the ports: the port registers lie
-within 17.4 ps (base) and 18.4 ps (ECO revision) of their mean arrival
-against 50 ps. Insertion delay at TT is 254.3 ps in the base and 255.9 ps
-in the ECO revision, against 300 ps. The
-static drop is 2.89% of the supply in both, with the M9 pins as the only
-sources (an estimate, since the SRAMs' power comes from their typical
-views), and the chip's grid adds its own drop above those pins.
+Both revisions were signed off at release 1.2: the sign-off command passed
+every check on the base's layout (run R9, R13) and on the ECO revision's
+(run E20, R13), with the project's clock-skew check open for both. Both
+carry two faults of the RTL found since: a flush in the cycle in which a
+slot's FINAL is granted sets the loss flag of that slot's next record
+although nothing was lost, and the snapshot select assertion can fail
+after a clean reset. The mended RTL's base (run R14) is signed off, with
+the clock-skew check open; its ECO revisions are not yet built through.
+The figures below are R14's for the base and E20's for the ECO revision
+of release 1.2.
+
+The clock skew within one branch (the ungated registers with the SRAM
+clock pins) is 2.6 ps over the plan's 30 ps target at SS in the base
+(R14) and 12.4 ps in the ECO revision (E20), which the chip does not see
+at the ports: the port registers lie within 13.9 ps (base) and 18.4 ps
+(ECO revision) of their mean arrival against 50 ps. Insertion delay at TT
+is 268.7 ps in the base and 255.9 ps in the ECO revision, against 300 ps.
+The static drop is 2.88% (base) and 2.89% (ECO revision) of the supply,
+with the M9 pins as the only sources (an estimate, since the SRAMs' power
+comes from their typical views), and the chip's grid adds its own drop
+above those pins.
 
 The ECO revision's setup slack inside the block is +10.2 ps and its hold
-slack +7.2 ps at sign-off (the base: +6.2 and +8.9 ps), so the ECO
+slack +7.2 ps at sign-off (the base: +7.2 and +9.8 ps), so the ECO
 revision leaves less hold margin to a chip that times it flat.

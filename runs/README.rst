@@ -455,6 +455,90 @@ their typical-only views and is an estimate.
      - 0 (sign-off)
      - 8,246 / 8,316 / 8,319
      - R13: release 1.2
+   * - R14
+     - 12
+     - base from an empty build folder at 238c514 (the slot's loss flag mended; the repair stage holds the clock nets), to GDS and views; ``make verdict-base`` with ``--record`` at 47f0327: SIGNOFF PASS, own checks pass but clock-skew
+     - 53,035
+     - 51,712
+     - +7.2 (sign-off)
+     - 0
+     - +9.8 (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 8,264
+     - R14: R14
+   * - E21
+     - 12
+     - ECO 1 on R14 (flow of 8280163); the patch stopped on the move count of release 1.2 (FLW-0947, 646 start instances changed, most in their place)
+     - 53,481 (the synthesis of E22)
+     - 616 added by the plan, 646 start instances changed by the patch's repair
+     - -23.5 (patch, estimated)
+     - not read
+     - not read
+     - not reached
+     - not reached
+     - not read
+     - R14: E21
+   * - E22
+     - 12
+     - ECO 1 on R14 (flow of 47f0327: the move budget counts moved instances), to GDS and views; ``make verdict-eco1`` with ``--record``: SIGNOFF FAIL on slew at SS (16 pins, up to 337.2 ps)
+     - 53,481
+     - 136 start instances moved, 373 changed in their place, 96 removed
+     - +10.0 (sign-off)
+     - 0
+     - +8.6 (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 8,360
+     - R14: E22
+   * - E23
+     - 12
+     - ECO 1 on R14 with the start's buffers kept in the patch's second repair (flow of 3fe93d7); stopped after the swaps, setup missed
+     - 53,481
+     - 133 start instances moved, 810 changed in their place, 87 removed (stage's count)
+     - -30.1 (stage, after the swaps)
+     - -33.6 (stage)
+     - +8.9 (stage)
+     - 0
+     - router 0
+     - not read
+     - R14: E23
+   * - E24
+     - 12
+     - ECO 1 on R14 with slew and capacitance repaired after the patch's setup repair (flow of 1cdda03); the route stopped on a pin without an access point (DRT-1231) and its retry stood at 2,155 violations after eleven passes; stopped
+     - 53,481
+     - 136 start instances moved, 510 changed in their place, 96 removed (patch)
+     - -23.5 (patch, estimated)
+     - not read
+     - +10.0 (patch, estimated)
+     - 0
+     - not converged
+     - not read
+     - R14: E24
+   * - E25
+     - 12
+     - E24's route again with the nets open at the start cleared before a retry (flow of 8206b24); the retry found none of them with wires and took E24's course (12,671 violations after its first pass); stopped, and the change taken out (02b4312)
+     - 53,481
+     - as E24
+     - as E24
+     - not read
+     - as E24
+     - 0
+     - not converged
+     - not read
+     - R14: E25
+   * - R15
+     - 12
+     - ``signoff run --release`` on R14 at 3fe93d7, whose base files are those of 238c514: SIGNOFF PASS
+     - 53,035
+     - 51,712
+     - +7.2 (sign-off)
+     - 0
+     - +9.8 (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 8,264
+     - R14: R15
 
 P2 and P3 were placed by the flow as it stood just before commit 7cef093.
 P4 is the same flow as committed there, rebuilt from a clean checkout by the
@@ -472,7 +556,7 @@ test.
 
 ``runs/signoff.csv`` holds the main sign-off figures that the ``record``
 check compares each run with. It is written by ``signoff run
-signoff/trc.toml --record``, here by a recording run on R7's build for the base
+signoff/trc.toml --record``, here by R14's recording run for the base
 and by the recording runs of E19 and E20 for the two ECO configurations, and
 is renewed the same way after a change that moves the figures.
 
