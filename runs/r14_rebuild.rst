@@ -250,8 +250,11 @@ So the router had written none of its first attempt's wires to the
 database, and the retry took E24's course. The run was stopped and commit
 02b4312 took the change out. Why the retry's first pass reads 12,671
 violations where the first attempt's read 10,545, and why it does not
-converge, was not found. Where the two new buffers stand against
-``g_slot[7].u_slot.g_entry[1].record[49]`` was not read.
+converge, was not found. The blocked pin's register stands at (64.692,
+149.580) um in E24's placed database among start cells only: no cell of
+the patch or its repair stands within 1.5 um across or 0.6 um up or down.
+A retry in a fresh session, from a database written with the pin's net
+cleared, has not been tried.
 
 Sign-off of R14
 ---------------
@@ -327,8 +330,8 @@ What stays open
 
 - ECO 1 and the ECO revision on R14 are not signed off, so release 1.2's
   ECO layouts, which carry both faults, are the last signed-off ones. The
-  next step is E24's route: where the blocked pin lies against the new
-  buffers, and a retry that converges.
+  next step is a retry of E24's route that converges, for example in a
+  fresh session from a database with the blocked pin's net cleared.
 - The clock skew within the ungated branch, 32.6 ps at SS in R14.
 - The reference model's flush window, described above, and sign-off's
   bench check without ``--assert``.

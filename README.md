@@ -70,7 +70,7 @@ Closed:
 
 Open:
 - Clock skew within a branch: the ungated branch with the SRAM clock pins spreads 32.6, 25.3 and 28.1 ps at SS, TT and FF in the base (R14), over the 30 ps target at SS alone, and 42.4, 30.9, 31.3 ps in release 1.2's ECO revision (E20); the other 78 branches are within 30 ps. The leaf balance steps by one clock buffer on estimated wires; a finer step or a second balance on global-route parasitics is the next attempt. It stays in `signoff/pending`.
-- ECO 1 and the ECO revision on the mended base (R14) are not signed off (see "Status" and `runs/r14_rebuild.rst`, E21 to E25). The next step is E24's route, which stopped on a pin without an access point (`g_slot[7].u_slot.g_entry[1].record[49]`, D) and whose retry did not converge; where that pin lies against `repair_design`'s two new buffers was not read. Until then release 1.2's ECO layouts, which carry both faults, are the last signed-off ones.
+- ECO 1 and the ECO revision on the mended base (R14) are not signed off (see "Status" and `runs/r14_rebuild.rst`, E21 to E25). The next step is E24's route, which stopped on a pin without an access point (`g_slot[7].u_slot.g_entry[1].record[49]`, D) and whose retry did not converge. The pin lies among start cells, with no new cell within 1.5 um; a retry in a fresh session from a database with that pin's net cleared has not been tried. Until then release 1.2's ECO layouts, which carry both faults, are the last signed-off ones.
 - The ECO stage's move budget now counts moved instances, as the statement of work and sign-off's `cells_moved` do (commit 47f0327); up to release 1.2 it also counted cells changed in their place. On R14, ECO 1's patch changes 646 start instances, 136 of them moved (E22), and the cells changed in their place have no limit of their own.
 - New cells are placed without regard to the held clock wires on M2 above their pins. In E18 the route stopped converging on one short between a clock via's M2 enclosure and a new cell's pin. E17's and E19's routes were clean, but the cause stands.
 - ECO 1 costs more than the plan's 60 gates and one flop: its patch adds 631 cells and no flop (775 with its repair, E19), and 616 on R14 (E21 to E24). A synthesis of the arbiter alone puts the specified change at about 128 cells per arbiter, 512 for the four, which agrees with the specification's corrected 550. The patch also rebuilds the plain pointer update of 23 pointer bits, which the start has only inside their registers' enable logic (`runs/r12_release.rst`, "Against the estimates").
