@@ -488,8 +488,9 @@ meets such a reset as follows.
   ``cfg_err`` and has no effect, neither then nor after the release. The
   request here is ``cfg_req`` as the ``cfg_clk`` side passes it on, which
   stays low while that side is in reset. So a request raised while the
-  ``cfg_clk`` domain is still in reset is served once both domains have left
-  reset.
+  ``cfg_clk`` domain is still in reset reaches the ``mc_clk`` side when the
+  ``cfg_clk`` domain leaves reset. It is served where the ``mc_clk`` domain
+  is out of reset by then, and answered with ``cfg_err`` where it is not.
 
 So every transfer ends, with data or with ``cfg_err``.
 
