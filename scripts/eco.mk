@@ -88,6 +88,26 @@ endef
 # A step's elapsed time and peak memory, from GNU time, in the revision's flow folder.
 ECO_TIME = /usr/bin/time -f "%e s, peak %M kB"
 
+# DETAILED ROUTE IN FRESH SESSIONS
+# A route session that stops on a pin without an access point writes OUT_sessionN with the blocked pins' nets
+# cleared (flow/eco/route.tcl), and session N starts from it, up to ECO_ROUTE_SESSIONS. Any other failure ends the
+# step. $(1) revision, $(2) start database, $(3) result database, $(4) log name, $(5) step name
+ECO_ROUTE_SESSIONS = 3
+define eco_route
+in=$(2); session=1; \
+while :; do \
+  next=$(3)_session$$((session + 1)); rm -f $($(1)_RESULTS)/$$next.odb $($(1)_RESULTS)/$$next.sdc; \
+  suffix=$$([ $$session -eq 1 ] || echo _session$$session); \
+  $($(1)_TIMED) $(5)$$suffix $(ROUTE_WAIT) $($(1)_ORFS) run RUN_SCRIPT=flow/eco/route.tcl \
+	RUN_LOG_NAME_STEM=$(4)$$suffix TRC_ECO_ROUTE_IN=$$in TRC_ECO_ROUTE_OUT=$(3) \
+	TRC_ECO_ROUTE_THREADS=$(ECO_ROUTE_CORES) TRC_ECO_ROUTE_ANEW=$(ECO_ROUTE_ANEW) \
+	TRC_ECO_ROUTE_SESSION=$$session TRC_ECO_ROUTE_SESSIONS=$(ECO_ROUTE_SESSIONS) && break; \
+  [ $$session -lt $(ECO_ROUTE_SESSIONS) ] && [ -s $($(1)_RESULTS)/$$next.odb ] || exit 1; \
+  echo "ECO: $(3), session $$session stopped on a pin without an access point; session $$((session + 1)) starts"; \
+  in=$$next; session=$$((session + 1)); \
+done
+endef
+
 # $(1) revision, $(2) results folder of the revision it starts from, $(3) the file that stands for that revision
 define eco_revision
 $(1)_WORK = build/$(1)/flow
@@ -155,13 +175,12 @@ $$($(1)_RESULTS)/5_5_eco_placed.odb: $$($(1)_STAMPS)/guides
 
 $$($(1)_STAMPS)/route: $$($(1)_RESULTS)/5_5_eco_placed.odb FORCE
 	$$(call eco_stamp,$$@,$$< $$($(1)_RESULTS)/5_5_eco_placed.sdc flow/eco/route.tcl \
-		flow/lib/detailed_route.tcl flow/lib/eco_clock.tcl,SOURCES LIBRARIES ROUTING,$$(ECO_ROUTE_CORES) $$(ECO_ROUTE_ANEW))
+		flow/lib/detailed_route.tcl flow/lib/eco_clock.tcl,SOURCES LIBRARIES ROUTING,$$(ECO_ROUTE_CORES) $$(ECO_ROUTE_ANEW) \
+		$$(ECO_ROUTE_SESSIONS))
 
 $(1)-route: $$($(1)_RESULTS)/5_5_eco_routed.odb
 $$($(1)_RESULTS)/5_5_eco_routed.odb: $$($(1)_STAMPS)/route
-	$$($(1)_STEP) route $$(ROUTE_WAIT) $$($(1)_ORFS) run RUN_SCRIPT=flow/eco/route.tcl \
-		RUN_LOG_NAME_STEM=5_5_eco_route TRC_ECO_ROUTE_IN=5_5_eco_placed TRC_ECO_ROUTE_OUT=5_5_eco_routed \
-		TRC_ECO_ROUTE_THREADS=$$(ECO_ROUTE_CORES) TRC_ECO_ROUTE_ANEW=$$(ECO_ROUTE_ANEW)
+	@$$(call eco_route,$(1),5_5_eco_placed,5_5_eco_routed,5_5_eco_route,route)
 	test -s $$@
 
 $$($(1)_STAMPS)/timing: $$($(1)_RESULTS)/5_5_eco_routed.odb FORCE
@@ -169,7 +188,7 @@ $$($(1)_STAMPS)/timing: $$($(1)_RESULTS)/5_5_eco_routed.odb FORCE
 		flow/eco/guides.tcl flow/eco/route.tcl flow/lib/detailed_route.tcl flow/eco/budget.tcl \
 		flow/trc/parasitics.tcl flow/trc/route.tcl \
 		constraints/*.sdc,SOURCES LIBRARIES PARASITICS ROUTING ECO,$$(DONT_USE_HOLD) $$(ECO_MOVE_BUDGET) \
-		$$(ECO_ROUTE_CORES) $$(ECO_ROUTE_ANEW) $$(ECO_TIMING_REPAIR) $$(ECO_WIRE_DERATE) $$(ECO_TIMING_ROUNDS) \
+		$$(ECO_ROUTE_CORES) $$(ECO_ROUTE_ANEW) $$(ECO_ROUTE_SESSIONS) $$(ECO_TIMING_REPAIR) $$(ECO_WIRE_DERATE) $$(ECO_TIMING_ROUNDS) \
 		$$(ECO_TIMING_SETUP_MARGIN))
 
 # The routed database is timed on its own extracted parasitics. Each round's repair writes 5_6_eco_repair.odb,
@@ -192,10 +211,7 @@ $$($(1)_RESULTS)/5_6_eco_timed.odb: $$($(1)_STAMPS)/timing
 	  $$($(1)_ORFS) run RUN_SCRIPT=flow/eco/guides.tcl RUN_LOG_NAME_STEM=5_6_eco_guides_$$$$round \
 		TRC_ECO_GUIDES_IN=5_6_eco_repair TRC_ECO_GUIDES_OUT=5_6_eco_repair_guided \
 		TRC_ECO_ROUTE_ANEW=$$(ECO_ROUTE_ANEW) || exit 1; \
-	  $$($(1)_TIMED) reroute_$$$$round $$(ROUTE_WAIT) $$($(1)_ORFS) run RUN_SCRIPT=flow/eco/route.tcl \
-		RUN_LOG_NAME_STEM=5_6_eco_route_$$$$round TRC_ECO_ROUTE_IN=5_6_eco_repair_guided \
-		TRC_ECO_ROUTE_OUT=5_6_eco_rerouted_$$$$round TRC_ECO_ROUTE_THREADS=$$(ECO_ROUTE_CORES) \
-		TRC_ECO_ROUTE_ANEW=$$(ECO_ROUTE_ANEW) || exit 1; \
+	  $$(call eco_route,$(1),5_6_eco_repair_guided,5_6_eco_rerouted_$$$${round},5_6_eco_route_$$$${round},reroute_$$$${round}); \
 	  stage=5_6_eco_rerouted_$$$$round; \
 	done; \
 	echo "ECO: $$$$stage is the timed database of $(1)"; \

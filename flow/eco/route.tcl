@@ -35,9 +35,33 @@ if {$open_nets > $::env(TRC_ECO_ROUTE_ANEW)} {
 # PASS REPORTS
 # The router writes its violations only at the end, and a route anew that does not converge never gets there. So
 # here it writes them after every pass too, next to the final report with the pass number added to its name.
+# FRESH SESSIONS
+# A route that stops on DRT-1231, a pin without an access point, is tried again by flow/lib/detailed_route.tcl with
+# the wires of the blocked pins' nets cleared. In the same session the router takes up the stopped attempt's state:
+# in E24 the retry started from the first attempt's 2,126 violations, added its whole first pass again (12,671
+# after the second) and stood at 2,155 after eleven passes (runs/r14_rebuild.rst). So the retry runs in a fresh
+# session instead: the database with those nets cleared and the clock wires released is written as
+# TRC_ECO_ROUTE_OUT_sessionN, and the step's make rule starts session N from it, up to TRC_ECO_ROUTE_SESSIONS. In
+# the last session the library's retry runs in place.
+set trc_route_session $::env(TRC_ECO_ROUTE_SESSION)
+set trc_route_sessions $::env(TRC_ECO_ROUTE_SESSIONS)
+set trc_route_stopped 0
+puts "ECO: route session $trc_route_session of at most $trc_route_sessions"
 rename detailed_route trc_detailed_route_command
 proc detailed_route {args} {
-  trc_detailed_route_command {*}$args -drc_report_iter_step 1
+  global held trc_route_session trc_route_sessions trc_route_stopped
+  if {$trc_route_stopped && $trc_route_session < $trc_route_sessions} {
+    trc_release_all $held
+    set next $::env(TRC_ECO_ROUTE_OUT)_session[expr {$trc_route_session + 1}]
+    orfs_write_db $::env(RESULTS_DIR)/$next.odb
+    orfs_write_sdc $::env(RESULTS_DIR)/$next.sdc
+    puts "ECO: route stopped on a pin without an access point; $next written for session [expr {$trc_route_session + 1}]"
+    exit 1
+  }
+  if {[catch {trc_detailed_route_command {*}$args -drc_report_iter_step 1} message options]} {
+    if {$message eq "DRT-1231"} { set trc_route_stopped 1 }
+    return -options $options $message
+  }
 }
 
 # HELD CLOCK WIRES
