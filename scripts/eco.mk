@@ -41,6 +41,12 @@ ECO_ROUTE_CORES ?= $(ROUTE_CORES)
 # of the new cells relieved the area where the earlier routes around the old wires had failed, ECO 1 is routed
 # around the old wires again, which keeps the signed-off clock and unchanged wires.
 ECO_ROUTE_ANEW ?= 10000
+# Setup margin in ps of a revision's patch repair, where it is not the flow's (TRC_ECO_SETUP_MARGIN, 3 ps). The
+# repair works on every path within the margin, the start's too. ECO 2 starts from ECO 1's layout, signed off at
+# +0.2 ps, and touches only the register block; at 3 ps its repair swapped the input pins of two crossbar cells on
+# ring 3's paths of ECO 1, whose nets were then routed again and lost 27 ps (E27: -26.8 ps after the route, with
+# nothing left to swap). At 0 it repairs only what misses.
+ECO_PATCH_SETUP_MARGIN_eco2 = 0
 # Instances of the start that an ECO may move (statement of work, Late changes; counted as in flow/eco/budget.tcl)
 ECO_MOVE_BUDGET = 400
 # Results folder of the base build that eco1 starts from
@@ -153,13 +159,15 @@ $$($(1)_RESULTS)/5_5_eco_plan.txt: $$($(1)_STAMPS)/plan
 $$($(1)_STAMPS)/patch: $$($(1)_RESULTS)/5_5_eco_plan.txt FORCE
 	$$(call eco_stamp,$$@,$$< $$($(1)_RESULTS)/5_5_eco_start.odb $(2)/6_final.spef flow/eco/patch.tcl flow/eco/wires.tcl flow/lib/eco_cells.tcl flow/lib/eco_clock.tcl flow/lib/scan_walk.tcl \
 		flow/eco/budget.tcl flow/trc/parasitics.tcl flow/trc/route.tcl constraints/*.sdc,SOURCES LIBRARIES \
-		PARASITICS ROUTING ECO,$$(DONT_USE_HOLD) $$(ECO_MOVE_BUDGET) $$(ECO_WIRE_DERATE))
+		PARASITICS ROUTING ECO,$$(DONT_USE_HOLD) $$(ECO_MOVE_BUDGET) $$(ECO_WIRE_DERATE)$$(if \
+		$$(ECO_PATCH_SETUP_MARGIN_$(1)), $$(ECO_PATCH_SETUP_MARGIN_$(1))))
 
 $(1)-patch: $$($(1)_RESULTS)/5_5_eco_placed.odb
 $$($(1)_RESULTS)/5_5_eco_repaired.odb: $$($(1)_STAMPS)/patch
 	$$($(1)_STEP) patch $$($(1)_ORFS) run RUN_SCRIPT=flow/eco/patch.tcl RUN_LOG_NAME_STEM=5_5_eco_patch \
 		TRC_ECO_NAME=$(1) TRC_ECO_START=$(2) DONT_USE_CELLS="$$(DONT_USE_HOLD)" TRC_ECO_MOVE_BUDGET=$$(ECO_MOVE_BUDGET) \
-		TRC_ECO_WIRE_DERATE=$$(ECO_WIRE_DERATE)
+		TRC_ECO_WIRE_DERATE=$$(ECO_WIRE_DERATE) \
+		$$(if $$(ECO_PATCH_SETUP_MARGIN_$(1)),TRC_ECO_SETUP_MARGIN=$$(ECO_PATCH_SETUP_MARGIN_$(1)))
 	test -s $$@
 
 $$($(1)_STAMPS)/guides: $$($(1)_RESULTS)/5_5_eco_repaired.odb FORCE
@@ -420,9 +428,9 @@ endef
 ECO_OPENROAD = openroad -no_init -no_splash -exit -threads $(ECO_CORES)
 
 # Clock leaves that may gain wire in each revision: the nearest leaf of its own branch for each register that
-# ECO 2 adds (flow/eco/patch.tcl). ECO 1 adds no register.
+# ECO 2 adds (flow/eco/patch.tcl), on the tree of R14. ECO 1 adds no register.
 eco1_CLOCK_ALLOWED =
-eco2_CLOCK_ALLOWED = clknet_leaf_66_mc_clk_regs clknet_leaf_11_u_regs.reg_clk
+eco2_CLOCK_ALLOWED = clknet_leaf_60_mc_clk_regs clknet_leaf_15_u_regs.reg_clk
 
 # ECO 1 starts from the base's final database, which the base's finishing writes with the GDS (a rule in the
 # Makefile), so that under make -j2 signoff the patch waits for the base. With ECO_BASE naming another build's
