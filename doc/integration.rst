@@ -283,28 +283,28 @@ Notes for the chip's timing:
 Status
 ======
 
-Both revisions were signed off at release 1.2: the sign-off command passed
-every check on the base's layout (run R9, R13) and on the ECO revision's
-(run E20, R13), with the project's clock-skew check open for both. Both
-carry two faults of the RTL found since: a flush in the cycle in which a
-slot's FINAL is granted sets the loss flag of that slot's next record
-although nothing was lost, and the snapshot select assertion can fail
-after a clean reset. The mended RTL's base (run R14) is signed off, with
-the clock-skew check open; its ECO revisions are not yet built through.
-The figures below are R14's for the base and E20's for the ECO revision
-of release 1.2.
+Both revisions are signed off at release 1.3: the sign-off command passed
+every check on the base's layout (run R14, R15) and on the ECO revision's
+(run E28, R16), with the project's clock-skew check open for both. Release
+1.3 carries the mended RTL: release 1.2 (runs R9, E20, R13) has two faults
+of the RTL that were found after it, a flush in the cycle in which a slot's
+FINAL is granted sets the loss flag of that slot's next record although
+nothing was lost, and the snapshot select assertion can fail after a clean
+reset. The figures below are R14's for the base and E28's for the ECO
+revision.
 
 The clock skew within one branch (the ungated registers with the SRAM
 clock pins) is 2.6 ps over the plan's 30 ps target at SS in the base
-(R14) and 12.4 ps in the ECO revision (E20), which the chip does not see
-at the ports: the port registers lie within 13.9 ps (base) and 18.4 ps
+(R14) and 3.2 ps in the ECO revision (E28), which the chip does not see
+at the ports: the port registers lie within 13.9 ps (base) and 15.0 ps
 (ECO revision) of their mean arrival against 50 ps. Insertion delay at TT
-is 268.7 ps in the base and 255.9 ps in the ECO revision, against 300 ps.
-The static drop is 2.88% (base) and 2.89% (ECO revision) of the supply,
-with the M9 pins as the only sources (an estimate, since the SRAMs' power
-comes from their typical views), and the chip's grid adds its own drop
-above those pins.
+is 268.7 ps in the base and 268.8 ps in the ECO revision, against 300 ps.
+The static drop is 2.88% of the supply in both, with the M9 pins as the
+only sources (an estimate, since the SRAMs' power comes from their
+typical views), and the chip's grid adds its own drop above those pins.
 
-The ECO revision's setup slack inside the block is +10.2 ps and its hold
-slack +7.2 ps at sign-off (the base: +7.2 and +9.8 ps), so the ECO
-revision leaves less hold margin to a chip that times it flat.
+The ECO revision's setup slack inside the block is +0.1 ps and its hold
+slack +9.0 ps at sign-off (the base: +7.2 and +9.8 ps). The ECO revision's
+worst setup paths, on ring 3's crossbar, have almost no margin left, so a
+chip that times the block flat with other parasitics or derates should
+expect to see them.

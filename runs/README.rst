@@ -539,6 +539,54 @@ their typical-only views and is an estimate.
      - 0 (sign-off)
      - 8,264
      - R14: R15
+   * - E26
+     - 12
+     - ECO 1 on R14 with the route's retry in a fresh session (flow of 570d2fe), on E24's patch; session 1 stopped on E24's pin, session 2 clean in its 15th pass; to GDS and views; ``make verdict-eco1`` with ``--record``: SIGNOFF PASS, own checks pass but clock-skew (open)
+     - 53,481
+     - 136 start instances moved (sign-off's ``cells_moved``), 440 changed in their place, 96 removed
+     - +0.2 (sign-off)
+     - 0
+     - +8.0 (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 8,361
+     - R14: E26
+   * - E27
+     - 12
+     - the ECO revision on E26 (flow of 570d2fe); the patch's repair swapped two start instances' pins on ECO 1's paths and their nets were routed again; -26.8 ps after the swaps; ``make eco2-clock-wires`` failed on R9's leaf names; stopped before sign-off
+     - not read
+     - 0 start instances moved or changed in their place, 22 removed (stage's count; 2 pin swaps not counted)
+     - -26.8 (stage, after the swaps)
+     - not read
+     - +9.0 (stage)
+     - 0
+     - router 0
+     - not read
+     - R14: E27
+   * - E28
+     - 12
+     - the ECO revision on E26 with its patch's setup repair at 0 ps (flow of 99343b2), to GDS and views; route clean in its fifth pass, in one session; ``make verdict-eco2`` with ``--record``: SIGNOFF PASS, own checks pass but clock-skew (open)
+     - 53,525
+     - 0 start instances moved or resized, 22 removed (sign-off)
+     - +0.1 (sign-off)
+     - 0
+     - +9.0 (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 8,364
+     - R14: E28
+   * - R16
+     - 12
+     - ``signoff run --release`` on E26 at 570d2fe and on E28 at 99343b2, whose configurations and sign-off inputs are the same: SIGNOFF PASS on both; with R15, release 1.3
+     - as E26 and E28
+     - as E26 and E28
+     - +0.2 and +0.1 (sign-off)
+     - 0
+     - +8.0 and +9.0 (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 8,361 and 8,364
+     - R14: release 1.3
 
 P2 and P3 were placed by the flow as it stood just before commit 7cef093.
 P4 is the same flow as committed there, rebuilt from a clean checkout by the
@@ -557,7 +605,7 @@ test.
 ``runs/signoff.csv`` holds the main sign-off figures that the ``record``
 check compares each run with. It is written by ``signoff run
 signoff/trc.toml --record``, here by R14's recording run for the base
-and by the recording runs of E19 and E20 for the two ECO configurations, and
+and by the recording runs of E26 and E28 for the two ECO configurations, and
 is renewed the same way after a change that moves the figures.
 
 ``runs/r3_loop_analysis.rst`` follows the grant-and-pop loop from P4 and R2

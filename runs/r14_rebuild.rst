@@ -254,7 +254,7 @@ converge, was not found. The blocked pin's register stands at (64.692,
 149.580) um in E24's placed database among start cells only: no cell of
 the patch or its repair stands within 1.5 um across or 0.6 um up or down.
 A retry in a fresh session, from a database written with the pin's net
-cleared, has not been tried.
+cleared, had not been tried then (E26 below).
 
 Sign-off of R14
 ---------------
@@ -325,19 +325,209 @@ Sign-off of R14
      - 477,957 um
      - 467,473 um
 
+E26: ECO 1, the route in a fresh session
+----------------------------------------
+
+In the same session the library's retry after DRT-1231 takes up the
+stopped attempt's state: E24's retry started its first pass from the first
+attempt's 2,126 violations and added the whole pass again. Commit 570d2fe
+moves the retry to a fresh session: the route step writes the database with
+the blocked pins' nets cleared and the clock wires released as
+``5_5_eco_routed_session2``, and the make rule starts session 2 from it, up
+to three sessions (``ECO_ROUTE_SESSIONS``). ``make verdict-eco1`` with
+``--record`` at 570d2fe, on E24's patch (its stamp held)::
+
+   [ERROR DRT-1231] Pin g_slot\[7\].u_slot.g_entry\[1\].record\[49\]$_DFF_P_/D does not have access point
+   ROUTE: attempt 1 stopped on 1 pins without an access point; wires of 1 nets cleared: _14340_
+   ECO: every held clock net kept its wires
+   ECO: route stopped on a pin without an access point; 5_5_eco_routed_session2 written for session 2
+   ECO: 1681 open nets, routed around the old wires
+   ECO: route session 2 of at most 3
+
+Session 1 stopped in its third pass after 16 minutes, as E24 did. Session 2
+ended clean in its 15th pass (10,545 / 2,132 / 1,506 / 545 / 411 / 262 /
+132 / 90 / 66 / 40 / 5 / 5 / 1 / 1 / 0), in 26 minutes, every held clock net
+with its wires. The timing step read -12.1 ps (TNS -91.4 ps) and hold
++8.0 ps. The swap step gave 356 start instances their threshold back (-25.9
+ps after that), then swapped 304 cells to SLVT in 126 passes, with 7
+endpoints within the 10 ps margin left with nothing to swap::
+
+   ECO after threshold swaps
+   worst slack max 0.2
+   worst slack min 8.0
+   ECO: 136 instances of the start moved, 440 resized or swapped in their place, 96 removed
+
+``SUPPLY PASS: 79874 shapes on 16 layers and 10 macros as at the start``
+and ``CLOCK WIRES PASS: 1635 clock nets with 93496 segments and vias as at
+the start, 0 allowed nets with 0 shapes added``. The sign-off run::
+
+   PASS  electrical   13 of 13 items passed, 244 s
+   PASS  slack        42 of 42 items passed, 249 s
+   SIGNOFF PASS trc_eco1: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+The slew at SS is 284.5 ps at worst (``eco1_cell_1500/B2``): the net that
+E22 failed on, ring 0's grant to the crossbar, is now driven through the two
+buffers that the patch's last ``repair_design`` inserted (E24). The worst
+setup path, +0.2 ps, runs from slot 2's ``read_hot[1]`` to ring 3's
+``stage_data[16]`` through the new grant logic. Every own check passes but
+the clock skew (32.4, 25.6 and 28.3 ps at SS, TT and FF, open), with
+``make eco1-loop-slack`` at 10.3 ps and the trunks' rule spacing at 2.9 um
+(2.0 um in R14). The run renewed ECO 1's rows of ``runs/signoff.csv``.
+
+E27: the ECO revision, a repair on ECO 1's paths
+------------------------------------------------
+
+``make verdict-eco2`` in the same call, on E26. The patch added 59 cells, two of
+them registers, and began at E26's +0.2 ps. Its setup repair
+works on every endpoint within the flow's margin of 3 ps, so it took two of
+ECO 1's crossbar endpoints on ring 3, which ECO 2 does not touch, and
+swapped the input pins of two start instances there::
+
+   [INFO RSZ-0094] Found 2 endpoints with setup violations.
+   [INFO RSZ-0043] Swapped pins on 2 instances.
+   ECO: 0 instances of the start moved, 0 resized or swapped in their place, 22 removed
+
+A pin swap is no change of cell or place, so the stage's count does not
+see it, but it changes the nets: ``net4993`` (``place4993``, 32 crossbar
+loads) reached ``_90752_`` on A2 in place of A1 and was routed again, 540
+segments in place of 406. After the route its load ``_90732_`` took 156.0
+ps (in E26 125.5 ps, read on sign-off's parasitics), and the swap step ended at -26.8 ps with 17
+endpoints that had nothing left to swap. The finishing ran on, and
+``make eco2-clock-wires`` failed: its list of the leaves that may gain a
+wire still named R9's tree (``clknet_leaf_66_mc_clk_regs``,
+``clknet_leaf_11_u_regs.reg_clk``), while the new registers joined
+``clknet_leaf_60_mc_clk_regs`` and ``clknet_leaf_15_u_regs.reg_clk`` on
+R14's, each leaf with its wire to the new sink only (15 and 11 shapes). The
+run stopped there, before its sign-off.
+
+The next commit gives each revision its own margin for the patch's repair
+(``ECO_PATCH_SETUP_MARGIN_eco2 = 0`` in ``scripts/eco.mk``, ECO 1 keeps the
+flow's 3 ps, and its stamps stay as they were), and names R14's leaves.
+Limiting the repair to paths through the patch's own nets would serve both
+revisions, but it changes the patch script and would build ECO 1 again; it
+was not tried.
+
+E28: the ECO revision, repaired to its own paths' misses
+--------------------------------------------------------
+
+``make verdict-eco2`` with ``--record`` at 99343b2, on E26, the plan E27's
+(its stamp held). At 0 ps the patch's setup repair found nothing to do, and
+the hold repair inserted 5 buffers for 13 endpoints::
+
+   [INFO RSZ-0046] Found 13 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 5 hold buffers.
+   ECO: 0 instances of the start moved, 0 resized or swapped in their place, 22 removed
+
+The route opened 195 nets (E27: 199) and ended clean in its fifth pass
+(955 / 38 / 37 / 1 / 0) in 17 minutes, in one session. The timing step read
++0.1 ps and hold +9.0 ps; the swap step found 7 endpoints within its
+margin and nothing to swap on them, and changed nothing. ``SUPPLY PASS``
+against E26, and ``make eco2-clock-wires`` with R14's leaves: both leaves
+keep every shape and gain only the wire to their new register. The sign-off
+run::
+
+   SIGNOFF PASS trc_eco2: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+The worst setup path is E26's, slot 2's ``read_hot[1]`` to ring 3's
+``stage_data[16]``, at +0.1 ps; hold is +9.0 ps at FF. Every own check
+passes but the clock skew (33.2, 24.9 and 27.7 ps at SS, TT and FF, open),
+with ``make eco2-loop-slack`` at 10.8 ps. The run renewed the ECO
+revision's rows of ``runs/signoff.csv``.
+
+Release 1.3
+-----------
+
+R16 is ``signoff run --release`` on E26 (at 570d2fe) and E28 (at 99343b2),
+each after its recording run; R15 is the base's, at 3fe93d7, on the same build of R14. All three
+are SIGNOFF PASS, the record check among the passes:
+
+- R15, the base: ``SIGNOFF PASS trc: 28 passed``.
+- R16, ECO 1: ``SIGNOFF PASS trc_eco1: 29 passed; not applicable: lock,
+  antenna, rebuilt, levels, faults``; without the long bench, lines
+  reach 787 of 792 and branches 289 of 291 (the loss count's saturation,
+  ``trc_slot.sv:404``, as in the base), and 28 of 30 mutants are caught.
+- R16, the ECO revision: ``SIGNOFF PASS trc_eco2: 29 passed; not
+  applicable: lock, antenna, rebuilt, levels, faults``; lines 792 of 797,
+  branches 291 of 293, mutants 28 of 30, for the same reason.
+
+.. list-table:: Release 1.3 at sign-off and in the own checks
+   :header-rows: 1
+
+   * - figure
+     - ECO 1, E26
+     - ECO revision, E28
+     - ECO revision, E20 (release 1.2)
+   * - setup, worst (SS, ``func``)
+     - +0.2 ps
+     - +0.1 ps
+     - +10.2 ps
+   * - hold, worst (FF)
+     - +8.0 ps
+     - +9.0 ps
+     - +7.2 ps
+   * - loop slack at SS
+     - 10.3 ps
+     - 10.8 ps
+     - 10.3 ps
+   * - clock skew in the worst branch, SS / TT / FF
+     - 32.4 / 25.6 / 28.3 ps
+     - 33.2 / 24.9 / 27.7 ps
+     - 42.4 / 30.9 / 31.3 ps
+   * - port registers against the mean arrival (SS)
+     - 14.9 ps
+     - 15.0 ps
+     - 18.4 ps
+   * - clock-pin slew at TT
+     - 56.4 ps
+     - 56.4 ps
+     - 49.0 ps
+   * - slew (SS), capacitance (FF)
+     - 284.5 ps, 14.2 fF
+     - 284.4 ps, 14.2 fF
+     - 290.3 ps, 13.1 fF (E14)
+   * - moved start instances (``cells_moved``)
+     - 136
+     - 0
+     - 1
+   * - cells synthesized / final
+     - 53,481 / 57,875
+     - 53,525 / 57,924
+     - 53,373 / 57,449
+   * - SLVT share
+     - 7.5%
+     - 7.5%
+     - 7.1%
+   * - static IR drop (estimate)
+     - 2.88%
+     - 2.88%
+     - 2.89%
+   * - power on the workload at TT (estimate)
+     - 62.5 mW
+     - 62.5 mW
+     - 62.6 mW
+   * - wire length
+     - 497,109 um
+     - 498,042 um
+     - 482,873 um
+
 What stays open
 ---------------
 
-- ECO 1 and the ECO revision on R14 are not signed off, so release 1.2's
-  ECO layouts, which carry both faults, are the last signed-off ones. The
-  next step is a retry of E24's route that converges, for example in a
-  fresh session from a database with the blocked pin's net cleared.
-- The clock skew within the ungated branch, 32.6 ps at SS in R14.
+- The clock skew within the ungated branch: 32.6, 32.4 and 33.2 ps at SS
+  in R14, E26 and E28.
+- The ECO patch's setup repair works on every path within its margin, the
+  start's too, and its pin swaps are not counted as changes (E27). The ECO
+  revision repairs to 0 ps; a repair limited to the patch's own paths was
+  not tried, since it would build ECO 1 again.
+- ECO 1 and the ECO revision close at +0.2 and +0.1 ps of setup, on ring
+  3's crossbar paths of ECO 1.
+- Why the router loses an access point in its third pass (E24, E26) was not
+  found; the fresh session goes round it.
 - The reference model's flush window, described above, and sign-off's
   bench check without ``--assert``.
 - ``make bench-long`` was not run from random power-up states.
 - The move count's change leaves the cells changed in their place
-  unlimited: E22 changed 373 start instances so, besides 136 moved.
+  unlimited: E26 changed 440 start instances so, besides 136 moved.
 - ``duplicates`` lists the base repair stage's and the ECO route's release
   of held clock nets as the same lines (``flow/lib/eco_timing.tcl`` and
   ``flow/eco/route.tcl``); a shared procedure would change the repair
